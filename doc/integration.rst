@@ -1,0 +1,108 @@
+Integration notes
+=================
+
+The operand staging unit is delivered as one hard macro (``opstage``) for each streaming
+multiprocessor, with its slices already merged into its GDS. This page gives what you need to place
+it between shared memory and the tensor core array and to close timing and test around it. The ports,
+handshakes and registers are given in the interface page (Operand staging unit interface).
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels from a clean checkout into ``build/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Use
+   * - GDS
+     - Top-level layout, slices and SRAM macros merged
+   * - LEF
+     - Abstract for placement and routing at the SM level
+   * - Liberty (slow, typical, fast)
+     - Timing views, each written in a session of its own corner
+   * - Netlist
+     - Final netlist with scan chains, for gate-level simulation and equivalence
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - The constraints of each mode, as the unit was signed off with them
+
+The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``, whose views are abstract
+and typical only. Every timing figure that involves them is an estimate.
+
+Placement
+---------
+
+The outline is about four times as tall as it is wide. Operand and accumulator pins for shared memory
+are on the west edge and those for the tensor array on the east edge, each bit level with the slice
+that uses it, so the tensor array should abut the east edge with its own lane groups in the same
+north-to-south order. The register port, the clock, the resets and the scan pins are on the north
+edge. The unit routes signals on M1 to M7 and keeps M8 and M9 for power, so the SM level can cross it
+on M8 and above only with power.
+
+Clocks and budgets
+------------------
+
+Drive ``clk`` at 1.35 GHz and ``reg_clk`` at up to 200 MHz, with no phase relation between them.
+The interface budgets that the unit was signed off with are below. Each is the part of the cycle that
+the unit leaves to the outside, counted from the mean clock arrival at the unit's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Budget
+     - Outside path
+   * - ``op_in_*``
+     - 300 ps
+     - Shared memory to the west pins, ``op_in_ready`` back
+   * - ``acc_out_*``
+     - 370 ps
+     - West pins to the register file across the SM, ``acc_out_ready`` back
+   * - ``el_out_*``
+     - 260 ps
+     - East pins to the abutting tensor array, ``el_out_ready`` back
+   * - ``acc_in_*``
+     - 260 ps
+     - Tensor array to the east pins, ``acc_in_ready`` back
+   * - ``reg_*``
+     - 2.5 ns
+     - Register port on ``reg_clk``
+
+The ready pins of the two output interfaces reach clock gates inside the unit without a register, so
+their budget is the tightest inside the unit. Keep the outside part of those two paths within the
+budget.
+
+What the tensor array must do
+-----------------------------
+
+* Hold the column scales of a B block from their beats until the block is complete (at most three beats
+  later), and take Rb from beats 4 to 7 of the tile's first block.
+* Name the reference sets of each accumulator tile with ``acc_in_aref`` and ``acc_in_bref``, and free
+  them with ``acc_in_afree`` and ``acc_in_bfree`` on the last tile that uses them.
+* For a sum over several K tiles, realign the running sum to each new pair's references and free the
+  older sets with release-only beats, so ingress never waits for a set that only the finished sum could
+  free.
+* Hold the elements of a requantized strip until its sixteen scales have arrived in its first sixteen
+  beats.
+
+Test
+----
+
+Run memory BIST by writing 1 to CTRL bit 0 while the unit is idle, poll STATUS until bist_done is set,
+and read the 96 BIST_RESULT words. A command while tiles are staged or reference sets are in use is
+refused with bist_refused and does not disturb traffic.
+
+For scan, hold ``scan_mode`` high, run both clocks at 100 MHz, and shift with ``scan_en`` high through
+the 320 chains on ``scan_in`` and ``scan_out``. The chain order of each slice and of the top is written
+with the netlist.
+
+Power
+-----
+
+The unit's IR-drop share is 2% of the supply at the top level and 1% inside each slice. Feed its M9
+grid from the SM's bump array at the pitch that the specification states.

@@ -1,0 +1,270 @@
+Operand staging unit specification
+==================================
+
+The operand staging unit (``opstage``) is the block between shared memory and the tensor core array of
+one streaming multiprocessor, so the die carries 144 of them. It stages MXFP8 and MXFP4 operand tiles
+from the west for the tensor array in the east, transposing B tiles on the way, and brings FP32
+accumulator tiles back, rescaled and requantized to MXFP8. What is seen at its ports and registers is
+given in the interface page (Operand staging unit interface). This page gives how the unit is built,
+floorplanned and clocked, and derives its main sizes and margins. The kit is ASAP7, and every figure is
+for the slow corner (SS, 0.63 V, 100 C) unless it says otherwise.
+
+The staging scheme keeps each operand tile in on-chip memory once and reads it out once in the order
+that the multiplier array consumes it, which is the operand-reuse pattern for blocked N x N matrix
+multiplication described in "Power and Energy Efficiency Evaluation for HW and SW Implementation of nxn
+Matrix Multiplication on Altera FPGAs" (section III).
+
+Structure
+---------
+
+The unit is eight identical hardened slices (``opstage_slice``, instances ``u_slice0`` to ``u_slice7``
+from north to south) under a top level. Lane group s of every operand and accumulator beat belongs to
+slice s, so elements never cross between slices. The B transpose is split in two: shared memory sends
+B tiles in the interleaved order of the interface page, so that slice s receives B-transposed columns
+16s to 16s+15, and each slice transposes its own 16-column stripe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Contents
+   * - Ingress (``opstage_ingress``)
+     - Input registers for the lane group and scale word, operand and format decode, beat count, Ra of
+       each A row and running Rb of each B column, scale-word gathering for the scale banks
+   * - Transposer (``opstage_transposer``)
+     - Two planes of 16 rows x 32 nibble lanes (2,048 bits each), per-lane write and read addresses,
+       an input rotator and output rotators that feed registers
+   * - Element banks
+     - Eight 128 x 64 macros: A slots 0 and 1 and B slots 0 and 1, two banks each (lanes 0 to 7 and
+       8 to 15)
+   * - Scale store (``opstage_scale_store``)
+     - The row and column scale banks (128 x 64 each) and the arbiter between ingress writes, egress
+       reads and reference reads of the accumulator path
+   * - Egress (``opstage_egress``)
+     - Bank read addressing, selection between A banks, B banks and the transposer's last group, the
+       scale pipeline matched to the element pipeline, and the output register
+   * - Accumulator path (``opstage_accum``)
+     - Input register, reference lookups, eight exponent adders, two 64 x 256 buffers used alternately,
+       the running maximum exponent of each column, eight FP32 to E4M3 converters and the output
+       register
+   * - BIST engine and collars
+     - One March C- engine for the slice's twelve macros, and a collar on each macro with a fail flag
+       and the first failing address
+
+The top holds the west and east pipeline stations, each in eight parts that sit beside their slices,
+the north-south scale broadcast, the BIST controller, the register port and the reset synchronizers.
+
+Storage
+~~~~~~~
+
+A slice receives 128 bits of each operand beat, so an A tile is 128 words of 128 bits, which is two
+128 x 64 banks. Two slots of each operand let one tile leave while the next arrives. The row scale bank
+holds the A egress scales (one byte a row, words 0 to 31) and the four Ra sets (eight exponents a word,
+words 32 to 95). The column scale bank holds the B block scales (words 0 to 31) and the four Rb sets
+(two words each, words 32 to 39). The macros have no write mask, so each word is gathered in a register
+before it is written.
+
+An accumulator strip is 32 rows of the slice's 16 columns, which is 64 beats of eight FP32 values, so
+one 64 x 256 buffer holds exactly one strip. The strip's shared scales are known only after its last
+beat, so one buffer fills while the other is read out.
+
+Operand pipeline
+~~~~~~~~~~~~~~~~
+
+An A beat passes the west station, the slice input register, the bank write register and the bank. The
+tile's egress starts in the cycle after its last bank write, because the scales of its first rows were
+stored long before. The read passes the bank, its read register and the slice output register, and then
+the east station. Scales follow a pipeline of their own to the same output register, at equal depth.
+
+A B tile uses one transposer plane for its whole life. As each group of 16 beats completes, its 16
+transposed beats drain into the tile's banks while the next group is written into the same plane in
+place. The write and read mappings therefore alternate between groups, and every nibble lane has its own
+write and read address. The last group stays in the plane and is read from there at the end of egress,
+so the banks are free for egress reads from the first egress beat on and the other plane serves the
+next B tile.
+
+A slot takes a new tile only after the previous tile in it has been read out. With the east always
+ready, a tile's last read comes one cycle before the first write of the tile two behind it, so three
+tiles of one operand in a row stage at full rate.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Section
+     - A (cycles)
+     - B (cycles)
+   * - West station and scale broadcast, pin to slice port
+     - 3
+     - 3
+   * - Slice, last ingress beat to first egress beat
+     - 7 at most
+     - 9 at most
+   * - East station, slice port to pin
+     - 1 to 2
+     - 1 to 2
+   * - Total against the target of 14
+     - 12 at most
+     - 14 at most
+
+The measured figure is ``FIGURE operand_latency`` of the bench, listed in the README.
+
+Accumulator pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+An accumulator beat is registered at the slice input, waits in a few pipeline stages while its Ra and
+Rb exponents are read from the scale banks, is rescaled by eight exponent adders and written to the
+strip's buffer. The running maximum exponent of each of the 16 columns is kept beside the buffer. After
+the strip's last write, the readout starts in the next cycle: a word of eight values is read each cycle,
+converted by eight requantizers against the column scales and sent west.
+
+Handshakes between the stations and the slices
+----------------------------------------------
+
+Every slice port is registered inside the slice, and every port faces a station register in the part
+beside it, so no slice-to-top path crosses more than a slice edge and a station strip.
+
+The ``el_out_ready`` and ``acc_out_ready`` pins drive the clock gates of each part's pin registers
+without a register, because a refused beat must stay on the pins in the next cycle. Registered copies
+go to the slices as ``el_hold`` and ``q_hold``. A slice presents at most four more beats after its hold
+input rises, and the part's buffer is sized for the beats in flight, so no handshake loop holds more
+than two registers.
+
+On the ingress side the slice computes ``op_hold_a`` and ``op_hold_b`` one cycle ahead. Inside a tile
+they stay low. At a tile boundary the one for an operand rises while its next slot or set is in use, and
+the west part keeps the tile's first beat until it falls. ``acc_hold`` rises only at a strip boundary
+while the next buffer is still being read out.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - ``func``, ``mbist``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 740.7 ps
+     - 10 ns
+     - Core, stations, slices, BIST
+   * - ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - Register port, asynchronous to ``clk``
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% early and late derates on cells and
+nets and 10% on the macros, whose views are typical only. Setup figures that rest on those views are
+estimates.
+
+The clock enters at the middle of the north edge. Each slice has its clock pin at the middle of its north
+edge. The top's tree balances the station registers against the slices' boundary registers, using the
+clock latency in the slice views, and keeps each interface's port registers within 30 ps of their mean
+arrival.
+
+Inside a slice the banks are clocked about 100 ps ahead of their input registers. A macro input needs
+50 ps of hold (55 ps with the derate, 63 ps with the hold uncertainty), which a register and a collar
+multiplexer alone do not give at the fast corner. The early bank clock adds the hold margin without
+buffers, and the read path gains the same amount. The address, data-in and enable paths into every
+macro then keep at least 60 ps of setup margin in ``func``: a register's clock-to-output (about 50 ps),
+the collar multiplexer (about 25 ps), up to 60 ps of wire, the 55 ps setup time and 25 ps of uncertainty
+leave about 525 ps of the 740.7 ps period, and 425 ps after the 100 ps offset.
+
+All flops use synchronous reset or none, because the kit's scan flops have no asynchronous reset. Each
+reset pin passes through a two-stage synchronizer into its own domain and then a pipelined tree. The
+register port's request and acknowledge cross between ``clk`` and ``reg_clk`` through two-stage
+synchronizers, and its address and data are held stable while they cross.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - ``scan_mode`` and ``scan_en`` low. Normal traffic
+   * - ``mbist``
+     - ``scan_mode`` and ``scan_en`` low, a BIST run in progress. The collars drive the macros at the
+       full core clock
+   * - ``shift``
+     - ``scan_mode`` and ``scan_en`` high. Both clocks at 100 MHz, clock gates held open
+
+Floorplan
+---------
+
+The top outline is about four times as tall as wide, with the slices stacked north to south. Data
+flows west to east for elements and east to west for accumulators, and each slice's data pins face the
+station part beside it, so no element bus runs north or south.
+
+A slice is about 200 um wide and 98 um tall. The twelve macros cover 6,724 um2 (ten of 16.72 x
+21.6 um and two of 33.25 x 46.8 um), and about 32,000 cells at the kit's average cell size fill the
+rest at 62% utilization. The outline is fixed at RTL freeze from the measured cell area. Macros stand
+in columns of at most four, and every pin edge faces a channel of logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - x (um)
+     - Slice contents
+   * - 0 to 50
+     - West pins, ingress, transposer
+   * - 50 to 67
+     - A banks, four macros in a column, mirrored so their pins face east
+   * - 67 to 90
+     - Bank registers, collars, egress selection, scale alignment, BIST engine
+   * - 90 to 107
+     - B banks, four macros, pins facing west
+   * - 107 to 114
+     - Scale bank registers and collars
+   * - 114 to 131
+     - The two scale banks, pins facing west
+   * - 131 to 164
+     - The two accumulator buffers stacked, pins facing east
+   * - 164 to 200
+     - Rescale, maximum tracking, requantize, east pins
+
+The top is about 232 um wide and 894 um tall. A 30 um band on the north edge holds the register port,
+the BIST controller, the reset synchronizers, the clock entry and the scan pins. Below it the slices
+stand in one column with 10 um channels between them. The west and east stations each fill a 16 um
+strip, wide enough for tap cells in every row. The single-bit valid and ready pins sit at the middle of
+their edges, and ``acc_out_ready`` is routed on M7, because only about 290 ps remain from the pin to the
+clock gates of the farthest part.
+
+Slices route on M1 to M6 and bring their power up as M6 straps. The top routes signals on M1 to M7,
+with M7 running north and south over the slices, and carries power on M7 to M9.
+
+Power
+-----
+
+Power is fed from a bump array on M9. The static IR drop limit of 3% of the supply is shared between
+the levels, because their drops add: 1% inside a slice and 2% at the top. For IR analysis each
+64 x 256 macro is taken at 3 mW and each 128 x 64 macro at 1.5 mW (estimates).
+
+Scan and BIST
+-------------
+
+Every flop is a scan flop, on chains of at most 300 flops that are stitched by location inside each
+slice and at the top. A slice of about 7,400 flops needs at least 25 chains and has 32. The top, with
+about 15,000 to 19,000 flops, has 64. The north edge therefore carries 320 scan inputs and as many
+outputs. Register-port flops form their own chains on ``reg_clk``, and no chain ends on a
+synchronizer's first stage.
+
+The March C- run takes ten operations on each of 128 addresses, 1,280 cycles a background, so two
+backgrounds and the collection of 96 results stay well inside the 20,000-cycle target.
+
+Size
+----
+
+The planned size is about 32,000 cells a slice (about 7,400 flops, of which the transposer holds
+4,096) and 30,000 at the top. The top's stations alone hold about 15,000 flops, so its count may come
+out above that estimate. The element lane count per slice is 16, which the 128-cycle tile time needs.
