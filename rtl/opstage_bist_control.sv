@@ -1,0 +1,167 @@
+// BIST controller
+
+module opstage_bist_control #(
+  parameter int SETTLE = 6
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             command,
+  input  logic             unit_idle,
+  output logic             busy,
+  output logic             done,
+  output logic             pass,
+  output logic             refused,
+  output logic [15:0]      cycles,
+  output logic [7:0]       slice_start,
+  input  logic [7:0]       slice_busy,
+  input  logic [7:0]       slice_refused,
+  input  logic [7:0]       slice_done,
+  output logic [3:0]       slice_sel,
+  input  logic [7:0]       slice_fail,
+  input  logic [7:0][6:0]  slice_fail_addr,
+  output logic [95:0]      result_fail,
+  output logic [95:0][6:0] result_addr
+);
+
+  localparam int ANSWER_LIMIT = 31;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ANSWER,
+    RUN,
+    COLLECT
+  } state_t;
+
+  state_t     state;
+  logic [7:0] answered;
+  logic [7:0] started;
+  logic       declined;
+  logic       any_fail;
+  logic [4:0] answer_count;
+  logic [3:0] settle_count;
+
+  logic       accept;
+  logic       all_answered;
+  logic       running;
+  logic       capture;
+
+  assign accept = (state == IDLE) && command && unit_idle;
+  assign all_answered = &(answered | slice_busy | slice_refused);
+  assign running = |(started & slice_busy);
+  assign capture = (state == COLLECT) && (settle_count == 4'(SETTLE - 1));
+
+  // command, answers, completion
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      busy <= 1'b0;
+      done <= 1'b0;
+      pass <= 1'b0;
+      refused <= 1'b0;
+      slice_start <= '0;
+      slice_sel <= '0;
+      answered <= '0;
+      started <= '0;
+      declined <= 1'b0;
+      any_fail <= 1'b0;
+      answer_count <= '0;
+      settle_count <= '0;
+    end else begin
+      slice_start <= '0;
+      case (state)
+        IDLE: begin
+          if (command && !unit_idle) begin
+            refused <= 1'b1;
+          end
+          if (accept) begin
+            state <= ANSWER;
+            busy <= 1'b1;
+            done <= 1'b0;
+            pass <= 1'b0;
+            refused <= 1'b0;
+            slice_start <= '1;
+            answered <= '0;
+            started <= '0;
+            declined <= 1'b0;
+            any_fail <= 1'b0;
+            answer_count <= '0;
+          end
+        end
+
+        // A slice that never answers counts as refusing, so the controller cannot hang.
+        ANSWER: begin
+          answered <= answered | slice_busy | slice_refused;
+          started <= started | slice_busy;
+          declined <= declined | (|slice_refused);
+          answer_count <= answer_count + 5'd1;
+          if (all_answered || answer_count == 5'(ANSWER_LIMIT)) begin
+            state <= RUN;
+            if (!all_answered) begin
+              declined <= 1'b1;
+            end
+          end
+        end
+
+        RUN: begin
+          if (!running) begin
+            if (declined) begin
+              state <= IDLE;
+              busy <= 1'b0;
+              refused <= 1'b1;
+            end else begin
+              state <= COLLECT;
+              slice_sel <= '0;
+              settle_count <= '0;
+              any_fail <= |(started & ~slice_done);
+            end
+          end
+        end
+
+        COLLECT: begin
+          settle_count <= settle_count + 4'd1;
+          if (capture) begin
+            settle_count <= '0;
+            any_fail <= any_fail | (|slice_fail);
+            if (slice_sel == 4'd11) begin
+              state <= IDLE;
+              busy <= 1'b0;
+              done <= 1'b1;
+              pass <= !(any_fail || (|slice_fail));
+            end else begin
+              slice_sel <= slice_sel + 4'd1;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // run length, command to done
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycles <= '0;
+    end else if (accept) begin
+      cycles <= 16'd1;
+    end else if (busy && cycles != 16'hFFFF) begin
+      cycles <= cycles + 16'd1;
+    end
+  end
+
+  // result registers, index 12s + m
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      result_fail <= '0;
+      result_addr <= '0;
+    end else if (capture) begin
+      for (int s = 0; s < 8; s++) begin
+        result_fail[12 * s + int'(slice_sel)] <= slice_fail[s];
+        result_addr[12 * s + int'(slice_sel)] <= slice_fail_addr[s];
+      end
+    end
+  end
+
+endmodule
