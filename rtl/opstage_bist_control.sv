@@ -1,12 +1,14 @@
 // BIST controller
 
 module opstage_bist_control #(
-  parameter int SETTLE = 6
+  parameter int SETTLE = 6,
+  parameter int DRAIN = 12
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic             command,
   input  logic             unit_idle,
+  output logic             block,
   output logic             busy,
   output logic             done,
   output logic             pass,
@@ -25,8 +27,9 @@ module opstage_bist_control #(
 
   localparam int ANSWER_LIMIT = 31;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    CHECK,
     ANSWER,
     RUN,
     COLLECT
@@ -39,13 +42,14 @@ module opstage_bist_control #(
   logic       any_fail;
   logic [4:0] answer_count;
   logic [3:0] settle_count;
+  logic [4:0] drain_count;
 
   logic       accept;
   logic       all_answered;
   logic       running;
   logic       capture;
 
-  assign accept = (state == IDLE) && command && unit_idle;
+  assign accept = (state == CHECK) && (drain_count == 5'(DRAIN - 1)) && unit_idle;
   assign all_answered = &(answered | slice_busy | slice_refused);
   assign running = |(started & slice_busy);
   assign capture = (state == COLLECT) && (settle_count == 4'(SETTLE - 1));
@@ -54,6 +58,7 @@ module opstage_bist_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      block <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
@@ -66,11 +71,25 @@ module opstage_bist_control #(
       any_fail <= 1'b0;
       answer_count <= '0;
       settle_count <= '0;
+      drain_count <= '0;
     end else begin
       slice_start <= '0;
       case (state)
         IDLE: begin
-          if (command && !unit_idle) begin
+          if (command) begin
+            state <= CHECK;
+            block <= 1'b1;
+            drain_count <= '0;
+          end
+        end
+
+        // Close the ports first, then wait until the beats taken before they
+        // closed have reached the slices and the idle flags have come back.
+        CHECK: begin
+          drain_count <= drain_count + 5'd1;
+          if (drain_count == 5'(DRAIN - 1) && !unit_idle) begin
+            state <= IDLE;
+            block <= 1'b0;
             refused <= 1'b1;
           end
           if (accept) begin
@@ -106,6 +125,7 @@ module opstage_bist_control #(
           if (!running) begin
             if (declined) begin
               state <= IDLE;
+              block <= 1'b0;
               busy <= 1'b0;
               refused <= 1'b1;
             end else begin
@@ -124,6 +144,7 @@ module opstage_bist_control #(
             any_fail <= any_fail | (|slice_fail);
             if (slice_sel == 4'd11) begin
               state <= IDLE;
+              block <= 1'b0;
               busy <= 1'b0;
               done <= 1'b1;
               pass <= !(any_fail || (|slice_fail));
@@ -145,7 +166,7 @@ module opstage_bist_control #(
     if (rst) begin
       cycles <= '0;
     end else if (accept) begin
-      cycles <= 16'd1;
+      cycles <= 16'(DRAIN + 1);
     end else if (busy && cycles != 16'hFFFF) begin
       cycles <= cycles + 16'd1;
     end
