@@ -1,0 +1,18 @@
+# Tool names and common options
+
+THREADS ?= 8
+
+SYNTH       = gatesyn
+SYNTH_OPTS  =
+SYNTH_RUN   = $(SYNTH) $(SYNTH_OPTS) tools/synth.tcl
+
+PNR         = laypnr
+PNR_OPTS    = -no_init -no_splash -threads $(THREADS) -exit
+PNR_RUN     = $(PNR) $(PNR_OPTS)
+
+SIM         = poppy
+SIM_OPTS    = sim
+
+EQUIV       = eqcheck
+EQUIV_OPTS  = --config
+
