@@ -1,0 +1,24 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Remove the power grid, which covers the cells
+# Only one display control can be set without the GUI, so the straps are deleted from
+# this session's copy of the layout.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
+save_image -width 2400 $::env(IMAGE)
+puts "image: $::env(IMAGE) written"

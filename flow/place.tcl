@@ -1,0 +1,183 @@
+# Placement
+
+set design  $::env(DESIGN)
+set out     $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+# Read libraries and the floorplan
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC)
+
+# Set wire values and derates
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Estimate signal wires on the layers that the router will use
+# A slice routes signals on M2 to M6 (M1 holds only pins and rails). At the top the long
+# nets run over the slices, which fill M1 to M6, so they can only take M7.
+if {$design eq "opstage_slice"} {
+  set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+} else {
+  set_wire_rc -signal -layer M7
+}
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_dont_use $::env(PNR_DONT_USE)
+
+# Place once for scan order
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# Stitch scan chains by location
+set scan_step stitch
+source $::env(FLOW_DIR)/scan.tcl
+
+# Place for timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+
+# Repair setup with a small margin
+repair_timing -setup -setup_margin 10
+detailed_placement
+
+# Move the repeaters of the slices' scan nets into the channels
+# These nets run from the north edge to each slice on M7 over the slices, but their
+# repeaters were legalized into the station strips and pulled the wires there, where
+# they made most of the 5,200 tracks of overflow in a global route. Each repeater is
+# moved to the channel nearest to it, straight above or below the slice pin it serves.
+if {$design eq "opstage"} {
+  set block [ord::get_db_block]
+  set half_channel [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set gaps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "opstage_slice"} {
+      set box [$inst getBBox]
+      lappend gaps [expr {[$box yMin] - $half_channel}] [expr {[$box yMax] + $half_channel}]
+    }
+  }
+
+  proc repeaters_from {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend found $inst
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend found {*}[repeaters_from $out]
+        }
+      }
+    }
+    return $found
+  }
+
+  set moved [dict create]
+  foreach slice_inst [$block getInsts] {
+    if {[[$slice_inst getMaster] getName] ne "opstage_slice"} {
+      continue
+    }
+    foreach iterm [$slice_inst getITerms] {
+      if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        set repeaters {}
+        while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+          set buffer [$driver getInst]
+          lappend repeaters $buffer
+          set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        }
+      } else {
+        set repeaters [repeaters_from $net]
+      }
+      foreach buffer $repeaters {
+        set by [lindex [$buffer getLocation] 1]
+        set best [lindex $gaps 0]
+        foreach gap $gaps {
+          if {abs($gap - $by) < abs($best - $by)} {
+            set best $gap
+          }
+        }
+        $buffer setLocation $x $best
+        dict set moved [$buffer getName] 1
+      }
+    }
+  }
+  puts "place: [dict size $moved] scan repeaters moved into the channels"
+  detailed_placement
+}
+
+# Repair again on legal locations
+# Legalizing the first repair moved some of its buffers far from where the repair
+# timed them (up to 32 um at the slice), which left the slice 12 ps short where the
+# repair had met its margin.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement -verbose
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
+
+# Report slow-corner timing
+estimate_parasitics -placement
+puts "place: worst slack [format %.1f [sta::worst_slack -max]] ps, total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $out/place_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $out/place_ends.rpt
+report_design_area
+
+# Count utilization and threshold voltages
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set vt_count [dict create L 0 R 0 SL 0]
+set cells 0
+set used_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set used_area [expr {$used_area + $area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  }
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    dict incr vt_count $vt
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+puts "place: utilization [format %.1f [expr {100 * $used_area / $core_area}]]% (cells, taps and macros over the core), cells fill [format %.1f [expr {100 * ($used_area - $macro_area) / ($core_area - $macro_area)}]]% of the area outside macros"
+dict for {vt count} $vt_count {
+  puts "place: ${vt}VT [format %.1f [expr {100.0 * $count / $cells}]]% of $cells cells"
+}
+
+# Estimate congestion by a global route
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.3
+global_route -allow_congestion -congestion_report_file $out/place_congestion.rpt -verbose
