@@ -1,0 +1,92 @@
+{
+  "top": "opstage_slice",
+  "files": [
+    "rtl/opstage_accum.sv",
+    "rtl/opstage_bist_engine.sv",
+    "rtl/opstage_clock_gate.sv",
+    "rtl/opstage_column_max.sv",
+    "rtl/opstage_egress.sv",
+    "rtl/opstage_element_banks.sv",
+    "rtl/opstage_ingress.sv",
+    "rtl/opstage_requant.sv",
+    "rtl/opstage_rescale.sv",
+    "rtl/opstage_scale_store.sv",
+    "rtl/opstage_slice.sv",
+    "rtl/opstage_slot_control.sv",
+    "rtl/opstage_sram_128x64.sv",
+    "rtl/opstage_sram_64x256.sv",
+    "rtl/opstage_transposer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "opstage_tb",
+    "files": [
+      "rtl/opstage.sv",
+      "rtl/opstage_bist_control.sv",
+      "rtl/opstage_east_part.sv",
+      "rtl/opstage_egress_buffer.sv",
+      "rtl/opstage_queue.sv",
+      "rtl/opstage_reg_port.sv",
+      "rtl/opstage_regs.sv",
+      "rtl/opstage_reset_sync.sv",
+      "rtl/opstage_scale_broadcast.sv",
+      "rtl/opstage_sync.sv",
+      "rtl/opstage_west_part.sv",
+      "tb/opstage_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=aaaa",
+      "+test=bbb",
+      "+test=fp4",
+      "+test=backpressure",
+      "+test=refsets",
+      "+test=resets",
+      "+test=bist",
+      "+test=bist +sram_fault=u_slice3.u_element_banks.g_macro[7].u_bank.u_macro +sram_fault_addr=100 +sram_fault_bit=50 +fault_slice=3 +fault_macro=7",
+      "+test=bist +sram_fault=u_slice6.u_accum.u_buffer1.u_macro +sram_fault_addr=37 +sram_fault_bit=200 +fault_slice=6 +fault_macro=11",
+      "+test=fpedge"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/opstage_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kit.mk",
+    "sdc": [
+      "constraints/opstage_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
