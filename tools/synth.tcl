@@ -36,7 +36,8 @@ puts "synth: [llength $gates] clock gate instances held"
 
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SYNTH_SDC)
 
-synthesize
+# Write the inner stages as hints for the equivalence check
+synthesize -stages $report.stages
 write_netlist -flat $netlist
 write_register_record -flat $report.registers
 
