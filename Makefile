@@ -41,7 +41,7 @@ TOP_SCAN_CHAINS   = $(if $(wildcard $(TOP_DIR)/synth.v),$(shell echo $$(( $(call
 
 PNR_DONT_USE = $(filter-out SDF*,$(DONT_USE))
 
-.PHONY: all synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top images clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top images readme-image clean FORCE
 all: place-top
 
 synth-slice:     $(SLICE_DIR)/synth.v
@@ -108,15 +108,15 @@ $(SLICE_DIR)/abstract.sum: $(SLICE_DIR)/place.odb FORCE
 	$(call stamp,$(SLICE_DIR)/place.odb $(SLICE_SDC) flow/abstract.tcl,$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/$(SLICE)_slow.lib $(SLICE_DIR)/$(SLICE).lef &: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(@D)/abstract_slow.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_slow.log; exit 1; }
 
 $(SLICE_DIR)/$(SLICE)_fast.lib: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(@D)/abstract_fast.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_fast.log; exit 1; }
 
 $(SLICE_DIR)/$(SLICE)_typical.lib: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
+	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(@D)/abstract_typical.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_typical.log; exit 1; }
 
 # Top synthesis, slices as black boxes
@@ -163,7 +163,17 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/image.tcl
 	@$(TOP_PNR_ENV) DEF=$(TOP_DIR)/place.def IMAGE=$@ $(IMAGE_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 	@echo "image: $@"
 
+# Picture for the README, committed with this rule as its generator
+readme-image: $(SLICE_DIR)/place.odb flow/image.tcl
+	@mkdir -p doc/images
+	@$(SLICE_PNR_ENV) DEF=$(SLICE_DIR)/place.def IMAGE=doc/images/$(SLICE)_place.png IMAGE_WIDTH=900 \
+	  $(IMAGE_RUN) flow/image.tcl > $(SLICE_DIR)/readme_image.log 2>&1 || { tail -5 $(SLICE_DIR)/readme_image.log; exit 1; }
+	@echo "image: doc/images/$(SLICE)_place.png"
+
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
 FORCE:
+
+include ci.mk
+include tools/equiv.mk

@@ -32,8 +32,12 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Hold scan_en and scan_mode low in func and mbist and high in shift, the only mode that shifts the chains.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+# The flow's view mode leaves them free, because the slice's timing views must carry the arcs of
+# both the functional and the scan paths for the top's three modes.
+if {$mode ne "view"} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -91,6 +95,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
   set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} elseif {$mode eq "view"} {
+  set_input_delay {*}$outside -max $input_budget [get_ports {scan_in* scan_en scan_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en scan_mode}]
+  set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
   # Bound scan_in to one shift period, because func and mbist hold scan_en low and the pin carries no data there.

@@ -20,5 +20,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 2400 $::env(IMAGE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE)
 puts "image: $::env(IMAGE) written"
