@@ -98,7 +98,7 @@ and read the 96 BIST_RESULT words. A command while tiles are staged or reference
 refused with bist_refused and does not disturb traffic.
 
 For scan, hold ``scan_mode`` high, run both clocks at 100 MHz, and shift with ``scan_en`` high through
-the 320 chains on ``scan_in`` and ``scan_out``. The chain order of each slice and of the top is written
+the 512 chains on ``scan_in`` and ``scan_out``. The chain order of each slice and of the top is written
 with the netlist.
 
 Power

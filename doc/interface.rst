@@ -142,8 +142,8 @@ Ports
      - Test mode, holds every clock gate open
    * - ``scan_in`` / ``scan_out``
      - in / out
-     - 320
-     - Scan chains. Chains 0 to 63 belong to the top level, chain 64 + 32s + i is chain i of slice s
+     - 512
+     - Scan chains. Chains 0 to 95 belong to the top level, chain 96 + 52s + i is chain i of slice s
 
 Handshakes
 ----------
@@ -410,5 +410,5 @@ Scan
 ----
 
 In shift mode ``clk`` and ``reg_clk`` both run at 100 MHz. ``scan_mode`` holds every clock gate open,
-and ``scan_en`` selects shift. Every flop is on one of the 320 chains, none longer than 300 flops.
+and ``scan_en`` selects shift. Every flop is on one of the 512 chains, none longer than 300 flops.
 Register-port flops on ``reg_clk`` are on chains of their own.

@@ -131,8 +131,11 @@ beside it, so no slice-to-top path crosses more than a slice edge and a station 
 The ``el_out_ready`` and ``acc_out_ready`` pins drive the clock gates of each part's pin registers
 without a register, because a refused beat must stay on the pins in the next cycle. Registered copies
 go to the slices as ``el_hold`` and ``q_hold``. A slice presents at most four more beats after its hold
-input rises, and the part's buffer is sized for the beats in flight, so no handshake loop holds more
-than two registers.
+input rises. Counting the beat that leaves in the cycle after the last low hold and the one in the
+first cycle of the hold, six beats can arrive while the pin register holds its own, so each egress
+buffer has seven places (the pin register and six entries) and its hold rises once two are taken.
+The ingress queues hold four beats, because the scale word reaches a part two edges after its data.
+No handshake loop holds more than two registers.
 
 On the ingress side the slice computes ``op_hold_a`` and ``op_hold_b`` one cycle ahead. Inside a tile
 they stay low. At a tile boundary the one for an operand rises while its next slot or set is in use, and
@@ -205,35 +208,40 @@ The top outline is about four times as tall as wide, with the slices stacked nor
 flows west to east for elements and east to west for accumulators, and each slice's data pins face the
 station part beside it, so no element bus runs north or south.
 
-A slice is about 200 um wide and 98 um tall. The twelve macros cover 6,724 um2 (ten of 16.72 x
-21.6 um and two of 33.25 x 46.8 um), and about 32,000 cells at the kit's average cell size fill the
-rest at 62% utilization. The outline is fixed at RTL freeze from the measured cell area. Macros stand
-in columns of at most four, and every pin edge faces a channel of logic that uses it.
+The slice outline is derived from the synthesized cell area at 62% utilization and a 2:1 aspect
+ratio. The twelve macros cover 6,724 um2 (ten of 16.72 x 21.6 um and two of 33.25 x 46.8 um). The
+first synthesis gave 6,946 um2 of cells, and the swap to scan flops adds 967 um2, so the slice needs
+(6,946 + 967 + 6,724) / 0.62 = 23,608 um2. At 2:1 in whole rows of 0.27 um that is 217.62 x
+108.81 um (61.8% utilization). The outline is fixed at RTL freeze from the measured cell area.
+Macros stand in columns of at most four, and every pin edge faces a channel of logic that uses it.
+The columns keep the plan's order, and the three logic columns share the width left by the macros
+in the plan's proportions (57.7, 26.5 and 41.5 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 20 80
 
-   * - x (um)
+   * - Column
      - Slice contents
-   * - 0 to 50
+   * - West logic
      - West pins, ingress, transposer
-   * - 50 to 67
-     - A banks, four macros in a column, mirrored so their pins face east
-   * - 67 to 90
+   * - A banks
+     - Four macros in a column, mirrored so their pins face east
+   * - Middle logic
      - Bank registers, collars, egress selection, scale alignment, BIST engine
-   * - 90 to 107
-     - B banks, four macros, pins facing west
-   * - 107 to 114
+   * - B banks
+     - Four macros, pins facing west
+   * - Scale channel (7 um)
      - Scale bank registers and collars
-   * - 114 to 131
+   * - Scale banks
      - The two scale banks, pins facing west
-   * - 131 to 164
-     - The two accumulator buffers stacked, pins facing east
-   * - 164 to 200
+   * - Accumulator buffers
+     - The two buffers stacked, pins facing east
+   * - East logic
      - Rescale, maximum tracking, requantize, east pins
 
-The top is about 232 um wide and 894 um tall. A 30 um band on the north edge holds the register port,
+The top is 16 + 217.62 + 16 = 249.64 um wide and 30 + 8 x 108.81 + 8 x 10 = 980.64 um tall, 3.93
+times as tall as wide. A 30 um band on the north edge holds the register port,
 the BIST controller, the reset synchronizers, the clock entry and the scan pins. Below it the slices
 stand in one column with 10 um channels between them. The west and east stations each fill a 16 um
 strip, wide enough for tap cells in every row. The single-bit valid and ready pins sit at the middle of
@@ -254,9 +262,9 @@ Scan and BIST
 -------------
 
 Every flop is a scan flop, on chains of at most 300 flops that are stitched by location inside each
-slice and at the top. A slice of about 7,400 flops needs at least 25 chains and has 32. The top, with
-about 15,000 to 19,000 flops, has 64. The north edge therefore carries 320 scan inputs and as many
-outputs. Register-port flops form their own chains on ``reg_clk``, and no chain ends on a
+slice and at the top. A slice holds about 13,200 flops (the plan estimated 7,400), so it needs at least 45 chains and has 52. The top holds
+about 25,000 flops (its station buffers are sized from the handshake loop, below), so it needs at
+least 84 chains and has 96. The north edge therefore carries 512 scan inputs and as many outputs. Register-port flops form their own chains on ``reg_clk``, and no chain ends on a
 synchronizer's first stage.
 
 The March C- run takes ten operations on each of 128 addresses, 1,280 cycles a background, so two
@@ -265,6 +273,28 @@ backgrounds and the collection of 96 results stay well inside the 20,000-cycle t
 Size
 ----
 
-The planned size is about 32,000 cells a slice (about 7,400 flops, of which the transposer holds
-4,096) and 30,000 at the top. The top's stations alone hold about 15,000 flops, so its count may come
-out above that estimate. The element lane count per slice is 16, which the 128-cycle tile time needs.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Planned flops
+     - Synthesized cells
+     - Synthesized flops
+   * - Slice
+     - 32,000
+     - 7,400
+     - 42,403
+     - 13,258
+   * - Top
+     - 30,000
+     - 15,000
+     - 47,494
+     - 25,418
+
+The slice's extra flops are in the accumulator path, which holds about 4,000 (rows wait seven
+stages for their first Ra word, and a 12-entry output queue takes the reads that were committed
+before ``q_hold`` was seen), and in the transposer's pipeline registers. The top's are in the
+station parts' egress buffers, which the handshake section above derives. Both levels stay inside the size limit of 1.5 times their
+planned cells. The element lane count per slice (``LANES``) is 16, the top of its range, which the
+128-cycle tile time needs. The RTL is written for 16 lanes only.

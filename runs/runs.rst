@@ -1,0 +1,95 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner with 5% derates and
+the specification's uncertainty, with ideal clocks before the clock tree. Overflow is the global
+router's count of overflowed tracks after placement. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 12 8 10 8 12
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - first-placement
+     - slice
+     - placement
+     - +26.3
+     - 0
+     - not run
+     - 56 edges
+     - not run
+     - 240.84 x 98.01 um
+   * - first-placement
+     - top
+     - placement
+     - -1003.3
+     - -639,372
+     - not run
+     - 3,636 edges
+     - not run
+     - 272.86 x 894.24 um
+   * - top-structure
+     - top
+     - placement
+     - +46.5
+     - 0
+     - not run
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+   * - outline-and-repair
+     - slice
+     - placement
+     - +45.5
+     - 0
+     - not run
+     - 97
+     - not run
+     - 217.62 x 108.81 um, 64.2%
+   * - outline-and-repair
+     - top
+     - placement
+     - +46.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
+   * - landing-trial
+     - slice
+     - placement
+     - +45.5
+     - 0
+     - not run
+     - 97
+     - not run
+     - 217.62 x 108.81 um, 64.2%
+   * - landing-trial
+     - top
+     - placement
+     - +42.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
+Records
+-------
+
+.. toctree::
+
+   first-synthesis
+   first-placement
+   top-structure
+   outline-and-repair
+   landing-trial
