@@ -63,8 +63,8 @@
       "+test=refsets",
       "+test=resets",
       "+test=bist",
-      "+test=bist +sram_fault=u_slice3.u_element_banks.g_macro[7].u_bank.u_macro +sram_fault_addr=100 +sram_fault_bit=50 +fault_slice=3 +fault_macro=7",
-      "+test=bist +sram_fault=u_slice6.u_accum.u_buffer1.u_macro +sram_fault_addr=37 +sram_fault_bit=200 +fault_slice=6 +fault_macro=11",
+      "+test=bist +sram_faults=march_faults_a",
+      "+test=bist +sram_faults=march_faults_b",
       "+test=fpedge"
     ]
   },

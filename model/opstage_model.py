@@ -434,3 +434,79 @@ def bist_results(fault=None):
 
 def bist_status(fault=None):
     return STATUS_DONE | (0 if fault else STATUS_PASS)
+
+
+# March C- on one macro with planted faults
+
+MACRO_WIDTH = [64] * 10 + [256, 256]
+MARCH_ELEMENTS = [
+    # (descending, read value or None, write value or None)
+    (False, None, 0),
+    (False, 0, 1),
+    (False, 1, 0),
+    (True, 0, 1),
+    (True, 1, 0),
+    (False, 0, None),
+]
+
+
+class MacroFault:
+    """stuck1 / stuck0 at (addr, bit), or couple: a rising write of (addr, bit) sets (victim, victim_bit)."""
+
+    def __init__(self, kind, addr, bit, victim=None, victim_bit=None):
+        assert kind in ("stuck1", "stuck0", "couple")
+        self.kind = kind
+        self.addr = addr
+        self.bit = bit
+        self.victim = victim
+        self.victim_bit = victim_bit
+
+
+def march_word(value, addr, width, checker):
+    """Word written for march value d: bit i is d, or d ^ ((i ^ addr) & 1) on the checkerboard."""
+    word = 0
+    for i in range(width):
+        bit = value ^ (((i ^ addr) & 1) if checker else 0)
+        word |= bit << i
+    return word
+
+
+def march_result(macro, faults):
+    """(fail, first failing address) of March C- on both backgrounds, from any starting content."""
+    words = MACRO_WORDS[macro]
+    width = MACRO_WIDTH[macro]
+    memory = [None] * words
+    stuck_one = [0] * words
+    stuck_zero = [0] * words
+    couples = []
+    for fault in faults:
+        assert 0 <= fault.addr < words and 0 <= fault.bit < width
+        if fault.kind == "stuck1":
+            stuck_one[fault.addr] |= 1 << fault.bit
+        elif fault.kind == "stuck0":
+            stuck_zero[fault.addr] |= 1 << fault.bit
+        else:
+            assert 0 <= fault.victim < words and fault.victim != fault.addr
+            couples.append(fault)
+
+    def write(addr, word):
+        old = memory[addr]
+        memory[addr] = word
+        for c in couples:
+            if c.addr == addr and old is not None and not (old >> c.bit) & 1 and (word >> c.bit) & 1:
+                memory[c.victim] = (memory[c.victim] or 0) | (1 << c.victim_bit)
+
+    def read(addr):
+        return (memory[addr] | stuck_one[addr]) & ~stuck_zero[addr]
+
+    for checker in (False, True):
+        for descending, expect, value in MARCH_ELEMENTS:
+            order = range(127, -1, -1) if descending else range(128)
+            for addr in order:
+                if addr >= words:
+                    continue
+                if expect is not None and read(addr) != march_word(expect, addr, width, checker):
+                    return 1, addr
+                if value is not None:
+                    write(addr, march_word(value, addr, width, checker))
+    return 0, 0

@@ -222,6 +222,17 @@ def test_bist():
     check(sum(1 for v in results.values() if v) == 1 and len(results) == 96, "the others pass")
 
 
+def test_march():
+    fault = om.MacroFault
+    check(om.march_result(0, []) == (0, 0), "a clean macro passes")
+    check(om.march_result(7, [fault("stuck1", 100, 50)]) == (1, 100), "stuck at 1 fails at its word")
+    check(om.march_result(11, [fault("stuck0", 37, 200)]) == (1, 37), "stuck at 0 fails at its word")
+    check(om.march_result(3, [fault("stuck1", 90, 4), fault("stuck1", 20, 4)]) == (1, 20), "first failing word")
+    # an aggressor above its victim is caught by the first descending read
+    check(om.march_result(0, [fault("couple", 90, 3, 20, 5)]) == (1, 20), "coupling fault")
+    check(om.march_word(1, 3, 8, True) == 0xAA and om.march_word(1, 2, 8, True) == 0x55, "checkerboard")
+
+
 def main():
     rng = random.Random(7)
     for test in (test_a_tile, test_b_fp8, test_b_fp4, test_e4m3, test_requantize, test_acc_order, test_stream):
@@ -229,6 +240,7 @@ def main():
         test(rng)
     test_rescale()
     test_bist()
+    test_march()
     print("model self-tests PASS")
 
 

@@ -93,3 +93,4 @@ Records
    top-structure
    outline-and-repair
    landing-trial
+   mutant-survivors

@@ -18,6 +18,11 @@ module opstage_tb;
   localparam int StatusDone = 1;
   localparam int StatusPass = 2;
 
+  // A refused BIST command closes the ports for the station drain and the
+  // slices' answers, about 20 cycles. The controller's answer limit (31 cycles)
+  // is only for a slice that never answers, so a longer closure is a fault.
+  localparam int RefusalClosedMax = 32;
+
   // ports
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -132,6 +137,7 @@ module opstage_tb;
   int       west_tiles = 0;
   int       op_beats_sent = 0;
   int       acc_beats_sent = 0;
+  int       releases_sent = 0;
   longint   first_op_cycle = -1;
   longint   op_last_cycle [16];
   longint   east_first_cycle [16];
@@ -234,6 +240,7 @@ module opstage_tb;
     west_tiles = 0;
     op_beats_sent = 0;
     acc_beats_sent = 0;
+    releases_sent = 0;
     first_op_cycle = -1;
     op_done = 1'b0;
     acc_done = 1'b0;
@@ -299,6 +306,7 @@ module opstage_tb;
       do @(posedge check_clk); while (!(acc_in_ready === 1'b1 && acc_in_valid) && !abort_streams);
       if (abort_streams) break;
       if (!record[2049]) acc_beats_sent++;
+      else releases_sent++;
       @(negedge clk);
       if (abort_streams) break;
 
@@ -719,10 +727,31 @@ module opstage_tb;
     expect_reg(RegStatus, 32'h100, 32'h10F, "STATUS at the end");
   endtask
 
+  // expected BIST_RESULT of macro 12s + m, bit 9 marks a missing entry
+  logic [9:0] bist_expected [96];
+
+  // Track how long the ports stay closed. Only BIST closes both while the
+  // streams are idle, so the longest stretch is the time a command held them.
+  bit     closed_watch = 1'b0;
+  longint closed_run = 0;
+  longint closed_longest = 0;
+
+  always @(posedge check_clk) begin
+    if (!closed_watch || (op_in_ready === 1'b1 && acc_in_ready === 1'b1)) begin
+      closed_run = 0;
+    end else begin
+      closed_run++;
+      if (closed_run > closed_longest) closed_longest = closed_run;
+    end
+  end
+
   task automatic test_bist();
     logic [31:0] value;
     logic [31:0] want;
+    bit          faulted = 1'b0;
+    bit          any_fail = 1'b0;
     string fault;
+    string fault_list;
     int fault_slice = -1;
     int fault_macro = -1;
     int fault_addr = 0;
@@ -741,8 +770,28 @@ module opstage_tb;
                fault_slice, fault_macro, fault_addr);
     end
 
+    // expected results, from a single fault or from a generated fault list
+    for (int i = 0; i < 96; i++) bist_expected[i] = '0;
+    if (fault_slice >= 0 && fault_macro >= 0) begin
+      bist_expected[12 * fault_slice + fault_macro] = 10'h100 | 10'(fault_addr);
+      faulted = 1'b1;
+    end
+    if ($value$plusargs("sram_faults=%s", fault_list)) begin
+      for (int i = 0; i < 96; i++) bist_expected[i] = '1;
+      $readmemh({"tests/cases/", fault_list, "_results.hex"}, bist_expected);
+      for (int i = 0; i < 96; i++) begin
+        if (bist_expected[i] === '1) begin
+          fail($sformatf("fault list %s gives no result for macro %0d", fault_list, i));
+          bist_expected[i] = '0;
+        end
+      end
+      faulted = 1'b1;
+      $display("[%s] faults planted from list %s", test_name, fault_list);
+    end
+    for (int i = 0; i < 96; i++) any_fail |= bist_expected[i][8];
+
     // commands refused while the unit holds tiles and sets
-    if (fault_slice < 0) begin
+    if (!faulted) begin
       load_case("bist_before");
       start_streams();
       wait (east_tiles >= 1);
@@ -751,6 +800,26 @@ module opstage_tb;
       wait (west_index >= 60);
       reg_write_word(RegCtrl, 32'h1);
       expect_reg(RegStatus, 32'h8, 32'hF, "BIST command in mid-tile");
+
+      // refuse on an idle unit that still holds two A sets, and time it
+      wait (east_tiles >= 10 && west_tiles >= 2);
+      repeat (100) @(negedge clk);
+      closed_longest = 0;
+      closed_watch = 1'b1;
+      reg_write_word(RegCtrl, 32'h1);
+      expect_reg(RegStatus, 32'h8, 32'hF, "BIST command with A sets 0 and 2 held on an idle unit");
+      repeat (40) @(negedge clk);
+      closed_watch = 1'b0;
+      $display("[%s] refused command closed the ports for %0d cycles", test_name, closed_longest);
+      if (closed_longest == 0 || closed_longest > RefusalClosedMax)
+        fail($sformatf("refused command closed the ports for %0d cycles, expected 1 to %0d", closed_longest,
+                       RefusalClosedMax));
+
+      // refuse again with A set 2 alone in use
+      wait (releases_sent >= 4);
+      repeat (100) @(negedge clk);
+      reg_write_word(RegCtrl, 32'h1);
+      expect_reg(RegStatus, 32'h8, 32'hF, "BIST command with A set 2 held on an idle unit");
       wait_streams(20000);
       repeat (100) @(negedge clk);
     end
@@ -763,7 +832,7 @@ module opstage_tb;
     if (value[3:0] !== 4'b0001) fail($sformatf("STATUS just after the BIST command: %h, expected busy", value));
     port_active_cycle = -1;
     port_watch_from = busy_seen_cycle;
-    if (fault_slice < 0) begin
+    if (!faulted) begin
       load_case("bist_after");
       start_streams();
     end
@@ -776,8 +845,7 @@ module opstage_tb;
       polls++;
     end while (value[StatusBusy] && polls < 2000);
     if (value[StatusBusy] || !value[StatusDone]) fail($sformatf("BIST did not finish, STATUS %h", value));
-    if (value[StatusPass] !== (fault_slice < 0)) fail($sformatf("BIST pass flag %0d, STATUS %h", value[StatusPass],
-                                                                value));
+    if (value[StatusPass] !== !any_fail) fail($sformatf("BIST pass flag %0d, STATUS %h", value[StatusPass], value));
     reg_read(RegBistCycles, value);
     bist_cycles = longint'(value);
     $display("FIGURE mbist_cycles %0d", bist_cycles);
@@ -790,14 +858,14 @@ module opstage_tb;
     for (int s = 0; s < 8; s++) begin
       for (int m = 0; m < 12; m++) begin
         reg_read(RegBistResult + 8'(12 * s + m), value);
-        want = (s == fault_slice && m == fault_macro) ? (32'h100 | 32'(fault_addr)) : 32'h0;
+        want = 32'(bist_expected[12 * s + m]);
         if ((value & 32'h17F) !== want) fail($sformatf("BIST_RESULT slice %0d macro %0d: %h, expected %h", s, m,
                                                        value, want));
       end
     end
 
     // the tile offered during the march goes through once it ends
-    if (fault_slice < 0) begin
+    if (!faulted) begin
       wait_streams(20000);
       $display("[%s] first op_in beat taken at cycle %0d, command at %0d, march %0d cycles", test_name,
                first_op_cycle, command_cycle, bist_cycles);
