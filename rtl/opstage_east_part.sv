@@ -58,6 +58,7 @@ module opstage_east_part #(
 
   localparam int AccumWidth = 263;
   localparam int ElementWidth = SIDE_FIELDS ? 165 : 160;
+  localparam logic [ElementWidth-1:0] ElementReset = SIDE_FIELDS ? {5'h1F, 160'd0} : '0;
 
   logic                              rst;
   logic [AccumWidth-1:0]             accum_head;
@@ -127,7 +128,8 @@ module opstage_east_part #(
   end
 
   opstage_egress_buffer #(
-    .WIDTH (ElementWidth)
+    .WIDTH      (ElementWidth),
+    .RESET_MASK (ElementReset)
   ) u_element (
     .clk         (clk),
     .rst         (rst),

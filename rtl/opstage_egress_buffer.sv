@@ -1,7 +1,8 @@
 // Egress buffer and pin register
 
 module opstage_egress_buffer #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -36,6 +37,7 @@ module opstage_egress_buffer #(
   (* keep *) logic              taken_kept;
   logic                         load;
   logic                         out_clk;
+  logic [WIDTH-1:0]             next_data;
   logic                         queue_empty;
   logic [$clog2(Depth + 1)-1:0] queue_count;
   logic [WIDTH-1:0]             queue_head;
@@ -64,19 +66,22 @@ module opstage_egress_buffer #(
     .empty       (queue_empty)
   );
 
-  // pin register, loaded while the pin's ready frees it
+  // Load the pin register while the pin's ready frees it, and in reset, which
+  // clears the bits of RESET_MASK so that side fields on the pins are never unknown.
   opstage_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || rst),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
 
+  assign next_data = queue_empty ? in_data : queue_head;
+
   always_ff @(posedge out_clk) begin
-    if (queue_empty) begin
-      out_data <= in_data;
+    if (rst) begin
+      out_data <= next_data & ~RESET_MASK;
     end else begin
-      out_data <= queue_head;
+      out_data <= next_data;
     end
   end
 

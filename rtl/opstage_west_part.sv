@@ -49,6 +49,7 @@ module opstage_west_part #(
 
   localparam int OperandWidth = 130;
   localparam int ResultWidth = SIDE_FIELDS ? 73 : 72;
+  localparam logic [ResultWidth-1:0] ResultReset = SIDE_FIELDS ? {1'b1, 72'd0} : '0;
 
   logic                                rst;
   logic [OperandWidth-1:0]             operand_head;
@@ -141,7 +142,8 @@ module opstage_west_part #(
   end
 
   opstage_egress_buffer #(
-    .WIDTH (ResultWidth)
+    .WIDTH      (ResultWidth),
+    .RESET_MASK (ResultReset)
   ) u_result (
     .clk         (clk),
     .rst         (rst),
