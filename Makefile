@@ -177,3 +177,4 @@ FORCE:
 
 include ci.mk
 include tools/equiv.mk
+include netlist_sim.mk

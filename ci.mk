@@ -6,7 +6,7 @@ LAYOUT_BAD = tests/cases/check_layout_bad
 CI_STEPS = ci-signoff-slice ci-signoff-top \
   ci-flow-slice ci-early-slice ci-layout-slice \
   ci-flow-top ci-early-top ci-layout-top \
-  ci-equiv check-layout-bad
+  ci-equiv ci-netlist-sim check-layout-bad
 
 .PHONY: ci $(CI_STEPS) layout-settings check-layout
 
@@ -51,6 +51,10 @@ ci-early-top:
 # Equivalence of the last netlist against the RTL
 ci-equiv:
 	$(MAKE) --no-print-directory equiv
+
+# Scan shift, reset and MBIST simulations of the placed netlists, and each check failing on a bad copy
+ci-netlist-sim:
+	$(MAKE) --no-print-directory netlist-sim scan-sim-bad xcheck-bad mbist-gate-bad
 
 # Floorplan and scan targets on each placed level
 layout-settings:
