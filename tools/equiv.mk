@@ -14,6 +14,7 @@ equiv: equiv-slice equiv-top
 
 equiv-slice: EQUIV_TOP = $(SLICE)
 equiv-slice: EQUIV_DIR = $(SLICE_DIR)
+equiv-slice: EQUIV_NETLIST = $(SLICE_DIR)/final.v
 equiv-slice: EQUIV_WORK = $(SLICE_DIR)/equiv
 equiv-slice: EQUIV_BOXES =
 equiv-slice: EQUIV_CLOCKS = clk
@@ -21,6 +22,7 @@ equiv-slice: EQUIV_EXTRA =
 
 equiv-top: EQUIV_TOP = $(TOP)
 equiv-top: EQUIV_DIR = $(TOP_DIR)
+equiv-top: EQUIV_NETLIST = $(TOP_DIR)/place.v
 equiv-top: EQUIV_WORK = $(TOP_DIR)/equiv
 equiv-top: EQUIV_BOXES = --blackbox $(SLICE)
 equiv-top: EQUIV_CLOCKS = clk reg_clk
@@ -29,6 +31,7 @@ equiv-top: EQUIV_EXTRA = --several-clocks
 # A bad slice, with one gate changed, which must come out not equivalent
 equiv-bad: EQUIV_TOP = $(SLICE)
 equiv-bad: EQUIV_DIR = $(SLICE_DIR)
+equiv-bad: EQUIV_NETLIST = $(SLICE_DIR)/place.v
 equiv-bad: EQUIV_WORK = $(SLICE_DIR)/equiv_bad
 equiv-bad: EQUIV_BOXES =
 equiv-bad: EQUIV_CLOCKS = clk
@@ -38,18 +41,18 @@ equiv-bad: EQUIV_EXTRA = --mutate AND2x2_ASAP7_75t_R:OR2x2_ASAP7_75t_R
 # The checker refuses paths through symbolic links and inputs in its working folder, so it
 # runs in the resolved folder with every input one folder below.
 define equiv_run
-	@test -f $(EQUIV_DIR)/place.v || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_DIR)/place.v is missing"; exit 1; }
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_NETLIST) is missing"; exit 1; }
 	@test -d $(EQUIV_DIR)/synth.stages || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_DIR)/synth.stages is missing (rerun synthesis)"; exit 1; }
 	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
 	@echo "equiv: $(EQUIV_TOP) reference from the RTL"
 	@$(EQUIV_REF) --top $(EQUIV_TOP) $(EQUIV_BOXES) --findings $(EQUIV_WORK)/in/ref.findings \
 	  -o $(EQUIV_WORK)/in/ref.v $(RTL) > $(EQUIV_WORK)/ref.log 2>&1 || { tail -5 $(EQUIV_WORK)/ref.log; echo "equiv: $(EQUIV_TOP) FAILED, no reference"; exit 1; }
 	@# Give the synthesis stages as hints, without which the slice had no answer after 500 s
-	@$(EQUIV_JOB) --top $(EQUIV_TOP) --netlist $(EQUIV_DIR)/place.v --work $(EQUIV_WORK) \
+	@$(EQUIV_JOB) --top $(EQUIV_TOP) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --clocks $(EQUIV_CLOCKS) --hints $(EQUIV_DIR)/synth.stages $(EQUIV_EXTRA) || { echo "equiv: $(EQUIV_TOP) FAILED, no job"; exit 1; }
 	@if [ -n "$(filter --several-clocks,$(EQUIV_EXTRA))" ]; then \
 	  echo "equiv: $(EQUIV_TOP) has the clocks $(EQUIV_CLOCKS), so the control rule is off and glitches and clock crossings are not checked here" | tee $(EQUIV_WORK)/unchecked.txt; fi
-	@echo "equiv: $(EQUIV_TOP) $(EQUIV_DIR)/place.v against the RTL"
+	@echo "equiv: $(EQUIV_TOP) $(EQUIV_NETLIST) against the RTL"
 	@work=$$(readlink -f $(EQUIV_WORK)); start=$$(date +%s); \
 	  ( cd $$work && $(EQUIV) $(EQUIV_OPTS) job.yaml > run.log 2>&1 ); status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
