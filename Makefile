@@ -47,7 +47,7 @@ all: place-top
 synth-slice:     $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 place-slice:     $(SLICE_DIR)/place.odb
-abstract-slice:  $(SLICE_DIR)/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_DIR)/$(SLICE)_$(corner).lib)
+abstract-slice:  views-slice
 synth-top:       $(TOP_DIR)/synth.v
 floorplan-top:   $(TOP_DIR)/floorplan.odb
 place-top:       $(TOP_DIR)/place.odb
@@ -103,21 +103,7 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum $(SLICE_DIR)/floorplan.odb
 	@$(SLICE_PNR_ENV) FLOORPLAN_DB=$(SLICE_DIR)/floorplan.odb $(PNR_RUN) -log $(@D)/place.log flow/place.tcl > /dev/null || { tail -5 $(@D)/place.log; exit 1; }
 	@grep -E "^(place|scan: chain 0|scan: [0-9]+ chains)" $(@D)/place.log
 
-# Slice abstract, one session a corner
-$(SLICE_DIR)/abstract.sum: $(SLICE_DIR)/place.odb FORCE
-	$(call stamp,$(SLICE_DIR)/place.odb $(SLICE_SDC) flow/abstract.tcl,$(SLICE_PNR_ENV))
-
-$(SLICE_DIR)/$(SLICE)_slow.lib $(SLICE_DIR)/$(SLICE).lef &: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  $(PNR_RUN) -log $(@D)/abstract_slow.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_slow.log; exit 1; }
-
-$(SLICE_DIR)/$(SLICE)_fast.lib: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-	  $(PNR_RUN) -log $(@D)/abstract_fast.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_fast.log; exit 1; }
-
-$(SLICE_DIR)/$(SLICE)_typical.lib: $(SLICE_DIR)/abstract.sum $(SLICE_DIR)/place.odb
-	@$(SLICE_PNR_ENV) PLACE_DB=$(SLICE_DIR)/place.odb SIGNOFF_MODE=view CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
-	  $(PNR_RUN) -log $(@D)/abstract_typical.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_typical.log; exit 1; }
+# The slice's clock tree, routing, GDS and timing views are in flow/backend.mk.
 
 # Top synthesis, slices as black boxes
 $(TOP_DIR)/synth.sum: FORCE
@@ -175,6 +161,7 @@ clean:
 
 FORCE:
 
+include flow/backend.mk
 include ci.mk
 include tools/equiv.mk
 include netlist_sim.mk

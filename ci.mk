@@ -36,10 +36,10 @@ ci-signoff-top:
 
 # Flow at full size, as far as it goes
 ci-flow-slice:
-	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory place-slice backend-slice
 
 ci-flow-top:
-	$(MAKE) --no-print-directory abstract-slice place-top
+	$(MAKE) --no-print-directory views-slice place-top
 
 # Constraints and taps on each placed level
 ci-early-slice:

@@ -165,11 +165,15 @@ if {$design eq "opstage_slice"} {
   expect_count "accumulator buffers" $buffers 2
 
   # Mirror A banks and accumulator buffers so that their pins face east
-  place_column $a_banks $x_a 0.0 $bank_height MY
-  place_column $b_banks $x_b 0.0 $bank_height R0
-  set y_scale [snap [expr {($height - 2 * $bank_height) / 2.0}] $row_height]
-  place_column $scale_banks $x_scale $y_scale $bank_height R0
-  place_column $buffers $x_buffer 0.0 $buffer_height MY
+  # Stacked macros stand one row apart. Their lowest pins lie 0.048 um above their
+  # bottom edge, and an abutting macro's obstruction counts as wide metal, which needs
+  # 0.072 um of M4 spacing.
+  set stack_gap $row_height
+  place_column $a_banks $x_a 0.0 [expr {$bank_height + $stack_gap}] MY
+  place_column $b_banks $x_b 0.0 [expr {$bank_height + $stack_gap}] R0
+  set y_scale [snap [expr {($height - 2 * $bank_height - $stack_gap) / 2.0}] $row_height]
+  place_column $scale_banks $x_scale $y_scale [expr {$bank_height + $stack_gap}] R0
+  place_column $buffers $x_buffer 0.0 [expr {$buffer_height + $stack_gap}] MY
 
   # Block the back-to-back gap between scale banks and buffers
   set blockage [odb::dbBlockage_create $block \
@@ -201,6 +205,10 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
+
+# Build the power grid
+# The grid comes before the pins, so that the pin placer keeps the north pins off the M5 straps.
+source $::env(FLOW_DIR)/pdn.tcl
 
 # Place pins by edge
 proc ports {patterns} {
@@ -336,9 +344,6 @@ set_io_pin_constraint -pin_names [lmap name $north_ports {if {[dict exists $held
 set_io_pin_constraint -pin_names [lmap name $west_ports {if {[dict exists $held $name]} continue; set name}] -region left:*
 set_io_pin_constraint -pin_names [lmap name $east_ports {if {[dict exists $held $name]} continue; set name}] -region right:*
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks
-
-# Build the power grid
-source $::env(FLOW_DIR)/pdn.tcl
 
 # Swap flops for scan flops
 set scan_step swap

@@ -1,0 +1,202 @@
+# Routing
+
+set design  $::env(DESIGN)
+set out     $::env(OUT_DIR)
+set step    $::env(ROUTE_STEP)
+set_thread_count $::env(THREADS)
+
+# Read libraries at the slow and fast corners
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(BLOCK_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+
+# Set wire values and layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use $::env(PNR_DONT_USE)
+
+# Read the constraints on the built tree
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Report slack at both corners
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts [format "route: %s %s worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+      $stage $corner [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner]]
+  }
+}
+
+set block [ord::get_db_block]
+
+if {$step eq "global"} {
+
+  estimate_parasitics -placement
+  read_constraints
+
+  # Reduce routing capacity by layer
+  # The congestion maps of the first routes showed overflow only at the macros' pin edges,
+  # along the A banks, where nets cross the column over the macros on M6 and drop to the
+  # M4 pins, and at the buffers' pin edge on the vertical layers. M4 and M6 therefore keep
+  # all their tracks and M5 nearly all. M2 and M3, under the cell pins and rails, give up
+  # the most.
+  set_global_routing_layer_adjustment M2 0.20
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M4 0.00
+  set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M6 0.00
+
+  # Close the narrow gaps between stacked macros to global routing
+  # Their few tracks run between two macros' pins and obstructions, and the global route
+  # overflowed there. The region reaches over the macros' edges, because the
+  # adjustment works on whole routing cells.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set gaps 0
+  foreach lower $macro_boxes {
+    foreach upper $macro_boxes {
+      set gap [expr {[$upper yMin] - [$lower yMax]}]
+      if {$gap <= 0 || $gap > $dbu || [$upper xMin] != [$lower xMin] || [$upper xMax] != [$lower xMax]} {
+        continue
+      }
+      set region [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) - 0.3}] \
+        [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) + 0.3}]]
+      foreach layer {M2 M3 M4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+      incr gaps
+    }
+  }
+  puts "route: $gaps gaps between stacked macros closed to global routing"
+
+  # Route globally
+  global_route -congestion_iterations 100 -verbose
+  estimate_parasitics -global_routing
+  report_slack "global route"
+
+  # Repair on global-route wires and route again
+  # The second route starts afresh, so that its congestion report is that of the final guides.
+  repair_design
+  repair_timing -setup -setup_margin 20
+  repair_timing -hold -hold_margin 10
+
+  # Repair hold in scan shift too
+  # Shift mode times the scan inputs and the chains, which functional mode holds still.
+  # Sourcing the constraints again keeps the functional exceptions on the scan ports, so
+  # they are taken off first, and the shift budgets are taken off again afterwards.
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  repair_timing -hold -hold_margin 10
+  unset ::env(SIGNOFF_MODE)
+  unset_input_delay -clock clk [get_ports scan_in*]
+  unset_output_delay -clock clk [get_ports scan_out*]
+  read_constraints
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
+
+  # Repair antennas where the technology has rules
+  set rules 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+      incr rules
+    }
+  }
+  if {$rules > 0} {
+    repair_antennas
+    check_antennas
+  } else {
+    puts "route: no antenna rules in the technology, antenna repair skipped"
+  }
+
+  estimate_parasitics -global_routing
+  report_slack "global route repaired"
+  write_db $out/grt.odb
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/grt_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/grt_hold.rpt
+
+} elseif {$step eq "detail"} {
+
+  # Route in detail
+  detailed_route -output_drc $out/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
+  set violations 0
+  if {[file exists $out/route_drc.rpt]} {
+    set report [open $out/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  puts "route: $violations router violations"
+
+  # Keep a failed route apart, so that make never takes it for a finished stage
+  if {$violations > 0} {
+    write_db $out/route_failed.odb
+    error "route: $violations router violations left, see $out/route_drc.rpt"
+  }
+  write_db $out/route.odb
+
+} elseif {$step eq "finish"} {
+
+  # Fill the rows
+  # Only plain fillers are used, because decap cells placed after routing can break spacing to wires.
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # Write the database, layout and netlist before extraction
+  write_db $out/final.odb
+  write_def $out/final.def
+  write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/final.v
+
+  # Extract and time each corner on the same parasitics
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/final.spef
+  read_spef -corner slow $out/final.spef
+  read_spef -corner fast $out/final.spef
+  read_constraints
+  report_slack "extracted"
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner {slow fast} {
+    report_clock_skew -corner $corner
+    report_clock_latency -corner $corner
+    report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded > $out/final_setup_$corner.rpt
+    report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded > $out/final_hold_$corner.rpt
+  }
+
+} else {
+  error "route: unknown step $step"
+}
