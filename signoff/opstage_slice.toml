@@ -50,13 +50,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# In functional modes the scan pins are bounded like asynchronous pins, because scan_en is low
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func", "mbist"]
-reason = "scan data is held by the tester and only shifted in while scan_en is high, which func and mbist hold low"
-
 # Scan flops and chains are added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
