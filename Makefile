@@ -150,11 +150,11 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/image.tcl
 	@echo "image: $@"
 
 # Picture for the README, committed with this rule as its generator
-readme-image: $(SLICE_DIR)/place.odb flow/image.tcl
+readme-image: $(SLICE_DIR)/final.def flow/image.tcl
 	@mkdir -p doc/images
-	@$(SLICE_PNR_ENV) DEF=$(SLICE_DIR)/place.def IMAGE=doc/images/$(SLICE)_place.png IMAGE_WIDTH=900 \
+	@$(SLICE_PNR_ENV) DEF=$(SLICE_DIR)/final.def IMAGE=doc/images/$(SLICE)_route.png IMAGE_WIDTH=900 \
 	  $(IMAGE_RUN) flow/image.tcl > $(SLICE_DIR)/readme_image.log 2>&1 || { tail -5 $(SLICE_DIR)/readme_image.log; exit 1; }
-	@echo "image: doc/images/$(SLICE)_place.png"
+	@echo "image: doc/images/$(SLICE)_route.png"
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

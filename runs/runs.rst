@@ -83,6 +83,34 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - slice-route
+     - slice
+     - detailed route
+     - +16.3
+     - 0
+     - +10.4 (fast)
+     - 0
+     - 0
+     - 217.62 x 108.81 um
+   * - slice-signoff-first
+     - slice
+     - sign-off
+     - +21.8
+     - 0
+     - +9.7 (fast)
+     - 0
+     - 0
+     - 66.0%
+   * - landing-trial-2
+     - top
+     - placement
+     - +49.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -94,3 +122,4 @@ Records
    outline-and-repair
    landing-trial
    mutant-survivors
+   slice-route
