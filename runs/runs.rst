@@ -123,3 +123,4 @@ Records
    landing-trial
    mutant-survivors
    slice-route
+   landing-trial-2
