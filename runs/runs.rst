@@ -101,6 +101,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 0
      - 66.0%
+   * - slice-signoff-2
+     - slice
+     - sign-off (OPEN)
+     - +30.0
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0
+     - 66.1%
    * - landing-trial-2
      - top
      - placement
@@ -124,3 +133,4 @@ Records
    mutant-survivors
    slice-route
    landing-trial-2
+   slice-signoff-2
