@@ -1,17 +1,20 @@
-# Simulation of the placed netlists
+# Simulation of the routed netlists
 
 include tools/gate_sim.mk
 
+# Take the top's placed netlist until the top is routed. Chains are stitched after the first
+# placement and kept through routing, so the placement logs give their lengths in both netlists.
 GATE_DIR           ?= $(BUILD)/gatesim
-GATE_SLICE_NETLIST ?= $(SLICE_DIR)/place.v
-GATE_TOP_NETLIST   ?= $(TOP_DIR)/place.v
+GATE_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+GATE_TOP_NETLIST   ?= $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/place.v)
 GATE_KIT_MODELS    ?= $(PLATFORM_DIR)/verilog/stdcell
+GATE_MODELS        ?= models/fakeram7_faults.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
 
 # Stuck-at-1 fault of the second MBIST run: slice, macro, word, bit
 MBIST_FAULT ?= 3,5,37,11
 
 GATE_SIM = python3 scripts/gate_sim.py --sim '$(GATE_SIM_RUN)' --kit $(GATE_KIT_MODELS) \
-  --models models/fakeram7_128x64.sv models/fakeram7_64x256.sv \
+  --models $(GATE_MODELS) \
   --slice-netlist $(GATE_SLICE_NETLIST) --slice-log $(SLICE_DIR)/place.log \
   --top-netlist $(GATE_TOP_NETLIST) --top-log $(TOP_DIR)/place.log --work $(GATE_DIR)
 

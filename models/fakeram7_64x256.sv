@@ -22,53 +22,34 @@ module fakeram7_64x256 (
   int               victim_addr [Couplings];
   int               victim_bit [Couplings];
   string            path;
+  fakeram7_faults::fault_list_t faults;
 
-  // true when text contains pattern
-  function automatic bit contains(string text, string pattern);
-    if (pattern.len() == 0) return 0;
-    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
-      if (text.substr(i, i + pattern.len() - 1) == pattern) return 1;
-    end
-    return 0;
-  endfunction
-
-  // add one fault of this instance
-  function automatic void plant(string kind, int addr, int position, int second_addr, int second_bit);
-    if (addr < 0 || addr >= Words || position < 0 || position >= Width) begin
-      $error("%s: fault %s at word %0d bit %0d is outside the macro", path, kind, addr, position);
-    end else if (kind == "stuck1") begin
-      stuck_one[addr][position] = 1'b1;
-      $display("%s: bit %0d of word %0d stuck at 1", path, position, addr);
-    end else if (kind == "stuck0") begin
-      stuck_zero[addr][position] = 1'b1;
-      $display("%s: bit %0d of word %0d stuck at 0", path, position, addr);
-    end else if (kind == "couple" && couple_count < Couplings && second_addr >= 0 && second_addr < Words
-                 && second_addr != addr && second_bit >= 0 && second_bit < Width) begin
-      aggressor_addr[couple_count] = addr;
-      aggressor_bit[couple_count] = position;
-      victim_addr[couple_count] = second_addr;
-      victim_bit[couple_count] = second_bit;
+  // add one fault
+  function automatic void plant(fakeram7_faults::fault_t fault);
+    if (fault.addr < 0 || fault.addr >= Words || fault.position < 0 || fault.position >= Width) begin
+      $error("%s: fault %s at word %0d bit %0d is outside the macro", path, fault.kind, fault.addr, fault.position);
+    end else if (fault.kind == "stuck1") begin
+      stuck_one[fault.addr][fault.position] = 1'b1;
+      $display("%s: bit %0d of word %0d stuck at 1", path, fault.position, fault.addr);
+    end else if (fault.kind == "stuck0") begin
+      stuck_zero[fault.addr][fault.position] = 1'b1;
+      $display("%s: bit %0d of word %0d stuck at 0", path, fault.position, fault.addr);
+    end else if (fault.kind == "couple" && couple_count < Couplings && fault.second_addr >= 0
+                 && fault.second_addr < Words && fault.second_addr != fault.addr && fault.second_bit >= 0
+                 && fault.second_bit < Width) begin
+      aggressor_addr[couple_count] = fault.addr;
+      aggressor_bit[couple_count] = fault.position;
+      victim_addr[couple_count] = fault.second_addr;
+      victim_bit[couple_count] = fault.second_bit;
       couple_count++;
-      $display("%s: bit %0d of word %0d rising sets bit %0d of word %0d", path, position, addr, second_bit,
-               second_addr);
+      $display("%s: bit %0d of word %0d rising sets bit %0d of word %0d", path, fault.position, fault.addr,
+               fault.second_bit, fault.second_addr);
     end else begin
-      $error("%s: fault '%s' not understood", path, kind);
+      $error("%s: fault '%s' not understood", path, fault.kind);
     end
   endfunction
 
-  // Pick up faults for this instance: one stuck-at-1 bit from +sram_fault, or
-  // every line of the list that +sram_faults names whose first field is part
-  // of this instance's path.
-  string target;
-  string list_name;
-  string line;
-  string kind;
-  int    list_file;
-  int    fault_addr;
-  int    fault_bit;
-  int    second_addr;
-  int    second_bit;
-
+  // Plant the faults of this instance
   initial begin
     for (int a = 0; a < Words; a++) begin
       stuck_one[a] = '0;
@@ -76,34 +57,8 @@ module fakeram7_64x256 (
     end
     couple_count = 0;
     path = $sformatf("%m");
-
-    if ($value$plusargs("sram_fault=%s", target) && contains(path, target)) begin
-      if (!$value$plusargs("sram_fault_addr=%d", fault_addr)) fault_addr = 0;
-      if (!$value$plusargs("sram_fault_bit=%d", fault_bit)) fault_bit = 0;
-      plant("stuck1", fault_addr, fault_bit, -1, -1);
-    end
-
-    if ($value$plusargs("sram_faults=%s", list_name)) begin
-      list_file = $fopen({"tests/cases/", list_name, "_faults.txt"}, "r");
-      if (list_file == 0) $error("%s: fault list %s not found", path, list_name);
-      while (list_file != 0 && !$feof(list_file)) begin
-        line = "";
-        if ($fgets(line, list_file) == 0) break;
-        if (line.len() < 2 || line.substr(0, 1) == "//") continue;
-        second_addr = -1;
-        second_bit = -1;
-        if ($sscanf(line, "%s %s %d %d", target, kind, fault_addr, fault_bit) != 4) begin
-          $error("%s: fault list line not understood: %s", path, line);
-        end else if (contains(path, target)) begin
-          if (kind == "couple" && $sscanf(line, "%s %s %d %d %d %d", target, kind, fault_addr, fault_bit, second_addr,
-                                          second_bit) != 6) begin
-            $error("%s: coupling fault needs a victim word and bit: %s", path, line);
-          end
-          plant(kind, fault_addr, fault_bit, second_addr, second_bit);
-        end
-      end
-      if (list_file != 0) $fclose(list_file);
-    end
+    faults = fakeram7_faults::faults_of(path);
+    foreach (faults[i]) plant(faults[i]);
   end
 
   // write, or read into the output register
