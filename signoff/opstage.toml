@@ -1,4 +1,5 @@
-include = "signoff/opstage.limits.toml"
+# Bump feed points for drop analysis come from the grid, in a generated file
+include = ["signoff/opstage.limits.toml", "signoff/opstage.power.toml"]
 design = "designs/opstage.json"
 
 [files]
@@ -9,11 +10,11 @@ gds = "build/opstage/final.gds"
 # SRAM macros inside the slices, with the project's own simulation models
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_64x256.sv"]
 
 # Hardened slice, from its own layout
 [[macro]]
@@ -126,56 +127,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after the first placement; the top's own chains exist only in the layout"
-
-# Drop analysis
-# Bumps stand on a 43.2 um array on M9, VDD and VSS alternating across the width. Each feed point
-# is the centre line of the nearest M9 strap of its net (VDD at 5.0 + 21.6k um, VSS at 8.2 + 21.6k um)
-# at the bump's row. The VSS straps end at the last M8 VSS strap, 21 um short of the north
-# edge, so the northmost VSS row has no feed point.
-[power]
-mode = "func"
-sources.VDD = [
-  ["M9", 26.6, 21.6], ["M9", 69.8, 21.6], ["M9", 113.0, 21.6], ["M9", 156.2, 21.6], ["M9", 199.4, 21.6],
-  ["M9", 26.6, 64.8], ["M9", 69.8, 64.8], ["M9", 113.0, 64.8], ["M9", 156.2, 64.8], ["M9", 199.4, 64.8],
-  ["M9", 26.6, 108.0], ["M9", 69.8, 108.0], ["M9", 113.0, 108.0], ["M9", 156.2, 108.0], ["M9", 199.4, 108.0],
-  ["M9", 26.6, 151.2], ["M9", 69.8, 151.2], ["M9", 113.0, 151.2], ["M9", 156.2, 151.2], ["M9", 199.4, 151.2],
-  ["M9", 26.6, 194.4], ["M9", 69.8, 194.4], ["M9", 113.0, 194.4], ["M9", 156.2, 194.4], ["M9", 199.4, 194.4],
-  ["M9", 26.6, 237.6], ["M9", 69.8, 237.6], ["M9", 113.0, 237.6], ["M9", 156.2, 237.6], ["M9", 199.4, 237.6],
-  ["M9", 26.6, 280.8], ["M9", 69.8, 280.8], ["M9", 113.0, 280.8], ["M9", 156.2, 280.8], ["M9", 199.4, 280.8],
-  ["M9", 26.6, 324.0], ["M9", 69.8, 324.0], ["M9", 113.0, 324.0], ["M9", 156.2, 324.0], ["M9", 199.4, 324.0],
-  ["M9", 26.6, 367.2], ["M9", 69.8, 367.2], ["M9", 113.0, 367.2], ["M9", 156.2, 367.2], ["M9", 199.4, 367.2],
-  ["M9", 26.6, 410.4], ["M9", 69.8, 410.4], ["M9", 113.0, 410.4], ["M9", 156.2, 410.4], ["M9", 199.4, 410.4],
-  ["M9", 26.6, 453.6], ["M9", 69.8, 453.6], ["M9", 113.0, 453.6], ["M9", 156.2, 453.6], ["M9", 199.4, 453.6],
-  ["M9", 26.6, 496.8], ["M9", 69.8, 496.8], ["M9", 113.0, 496.8], ["M9", 156.2, 496.8], ["M9", 199.4, 496.8],
-  ["M9", 26.6, 540.0], ["M9", 69.8, 540.0], ["M9", 113.0, 540.0], ["M9", 156.2, 540.0], ["M9", 199.4, 540.0],
-  ["M9", 26.6, 583.2], ["M9", 69.8, 583.2], ["M9", 113.0, 583.2], ["M9", 156.2, 583.2], ["M9", 199.4, 583.2],
-  ["M9", 26.6, 626.4], ["M9", 69.8, 626.4], ["M9", 113.0, 626.4], ["M9", 156.2, 626.4], ["M9", 199.4, 626.4],
-  ["M9", 26.6, 669.6], ["M9", 69.8, 669.6], ["M9", 113.0, 669.6], ["M9", 156.2, 669.6], ["M9", 199.4, 669.6],
-  ["M9", 26.6, 712.8], ["M9", 69.8, 712.8], ["M9", 113.0, 712.8], ["M9", 156.2, 712.8], ["M9", 199.4, 712.8],
-  ["M9", 26.6, 756.0], ["M9", 69.8, 756.0], ["M9", 113.0, 756.0], ["M9", 156.2, 756.0], ["M9", 199.4, 756.0],
-  ["M9", 26.6, 799.2], ["M9", 69.8, 799.2], ["M9", 113.0, 799.2], ["M9", 156.2, 799.2], ["M9", 199.4, 799.2],
-  ["M9", 26.6, 842.4], ["M9", 69.8, 842.4], ["M9", 113.0, 842.4], ["M9", 156.2, 842.4], ["M9", 199.4, 842.4],
-  ["M9", 26.6, 885.6], ["M9", 69.8, 885.6], ["M9", 113.0, 885.6], ["M9", 156.2, 885.6], ["M9", 199.4, 885.6],
-]
-sources.VSS = [
-  ["M9", 51.4, 21.6], ["M9", 94.6, 21.6], ["M9", 137.8, 21.6], ["M9", 181.0, 21.6], ["M9", 224.2, 21.6],
-  ["M9", 51.4, 64.8], ["M9", 94.6, 64.8], ["M9", 137.8, 64.8], ["M9", 181.0, 64.8], ["M9", 224.2, 64.8],
-  ["M9", 51.4, 108.0], ["M9", 94.6, 108.0], ["M9", 137.8, 108.0], ["M9", 181.0, 108.0], ["M9", 224.2, 108.0],
-  ["M9", 51.4, 151.2], ["M9", 94.6, 151.2], ["M9", 137.8, 151.2], ["M9", 181.0, 151.2], ["M9", 224.2, 151.2],
-  ["M9", 51.4, 194.4], ["M9", 94.6, 194.4], ["M9", 137.8, 194.4], ["M9", 181.0, 194.4], ["M9", 224.2, 194.4],
-  ["M9", 51.4, 237.6], ["M9", 94.6, 237.6], ["M9", 137.8, 237.6], ["M9", 181.0, 237.6], ["M9", 224.2, 237.6],
-  ["M9", 51.4, 280.8], ["M9", 94.6, 280.8], ["M9", 137.8, 280.8], ["M9", 181.0, 280.8], ["M9", 224.2, 280.8],
-  ["M9", 51.4, 324.0], ["M9", 94.6, 324.0], ["M9", 137.8, 324.0], ["M9", 181.0, 324.0], ["M9", 224.2, 324.0],
-  ["M9", 51.4, 367.2], ["M9", 94.6, 367.2], ["M9", 137.8, 367.2], ["M9", 181.0, 367.2], ["M9", 224.2, 367.2],
-  ["M9", 51.4, 410.4], ["M9", 94.6, 410.4], ["M9", 137.8, 410.4], ["M9", 181.0, 410.4], ["M9", 224.2, 410.4],
-  ["M9", 51.4, 453.6], ["M9", 94.6, 453.6], ["M9", 137.8, 453.6], ["M9", 181.0, 453.6], ["M9", 224.2, 453.6],
-  ["M9", 51.4, 496.8], ["M9", 94.6, 496.8], ["M9", 137.8, 496.8], ["M9", 181.0, 496.8], ["M9", 224.2, 496.8],
-  ["M9", 51.4, 540.0], ["M9", 94.6, 540.0], ["M9", 137.8, 540.0], ["M9", 181.0, 540.0], ["M9", 224.2, 540.0],
-  ["M9", 51.4, 583.2], ["M9", 94.6, 583.2], ["M9", 137.8, 583.2], ["M9", 181.0, 583.2], ["M9", 224.2, 583.2],
-  ["M9", 51.4, 626.4], ["M9", 94.6, 626.4], ["M9", 137.8, 626.4], ["M9", 181.0, 626.4], ["M9", 224.2, 626.4],
-  ["M9", 51.4, 669.6], ["M9", 94.6, 669.6], ["M9", 137.8, 669.6], ["M9", 181.0, 669.6], ["M9", 224.2, 669.6],
-  ["M9", 51.4, 712.8], ["M9", 94.6, 712.8], ["M9", 137.8, 712.8], ["M9", 181.0, 712.8], ["M9", 224.2, 712.8],
-  ["M9", 51.4, 756.0], ["M9", 94.6, 756.0], ["M9", 137.8, 756.0], ["M9", 181.0, 756.0], ["M9", 224.2, 756.0],
-  ["M9", 51.4, 799.2], ["M9", 94.6, 799.2], ["M9", 137.8, 799.2], ["M9", 181.0, 799.2], ["M9", 224.2, 799.2],
-  ["M9", 51.4, 842.4], ["M9", 94.6, 842.4], ["M9", 137.8, 842.4], ["M9", 181.0, 842.4], ["M9", 224.2, 842.4],
-]
