@@ -87,7 +87,7 @@ SLICE_PNR_ENV = $(PNR_ENV) DESIGN=$(SLICE) OUT_DIR=$(SLICE_DIR) BLOCK_LEFS="$(MA
   SCALE_BANK_PATTERN='$(SCALE_BANK_PATTERN)' BUFFER_PATTERN='$(BUFFER_PATTERN)' CORE_HEIGHT=$(SLICE_HEIGHT)
 
 $(SLICE_DIR)/floorplan.sum: $(SLICE_DIR)/synth.v FORCE
-	$(call stamp,$(SLICE_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(SLICE_PNR_ENV))
+	$(call stamp,$(SLICE_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/libraries.tcl,$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum $(SLICE_DIR)/synth.v
 	@echo "floorplan: $(SLICE)"
@@ -96,7 +96,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum $(SLICE_DIR)/synth.v
 
 # Slice placement
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl,$(SLICE_PNR_ENV))
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl,$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum $(SLICE_DIR)/floorplan.odb
 	@echo "placement: $(SLICE)"
@@ -117,11 +117,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 
 # Top floorplan and placement on the slice views
 TOP_PNR_ENV = $(PNR_ENV) DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) BLOCK_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/$(SLICE).lef" \
-  BLOCK_LIBS="$(MACRO_LIBS) $(SLICE_DIR)/$(SLICE)_slow.lib" TOP_LAYER=M7 SCAN_CHAINS=$(TOP_SCAN_CHAINS) PLACE_DENSITY=0.60 \
+  BLOCK_LIBS="$(MACRO_LIBS)" BLOCK_SLOW_LIBS=$(SLICE_DIR)/$(SLICE)_slow.lib BLOCK_FAST_LIBS=$(SLICE_DIR)/$(SLICE)_fast.lib TOP_LAYER=M7 SCAN_CHAINS=$(TOP_SCAN_CHAINS) PLACE_DENSITY=0.60 \
   SDC=$(TOP_SDC)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(TOP_PNR_ENV))
+	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/libraries.tcl,$(TOP_PNR_ENV))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib
 	@echo "floorplan: $(TOP)"
@@ -129,7 +129,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v $(SLICE_DI
 	@grep -E "^(floorplan|scan):" $(@D)/floorplan.log
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl,$(TOP_PNR_ENV))
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl,$(TOP_PNR_ENV))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum $(TOP_DIR)/floorplan.odb
 	@echo "placement: $(TOP)"
@@ -165,3 +165,5 @@ include flow/backend.mk
 include ci.mk
 include tools/equiv.mk
 include netlist_sim.mk
+include flat_timing.mk
+include power_sources.mk

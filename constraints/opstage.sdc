@@ -30,17 +30,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the slices by 10% either way
-# Their views are abstracts written from the slice's own layout rather than characterized
-# corners, and sign-off takes them as typical-only views.
-# Skip this where the slices are read as netlists, since an empty list would derate the whole design.
-set slice_cells [get_lib_cells -quiet */opstage_slice]
-if {[llength $slice_cells] > 0} {
-  set_timing_derate -early 0.90 -cell_delay $slice_cells
-  set_timing_derate -late 1.10 -cell_delay $slice_cells
-  set_timing_derate -late 1.10 -cell_check $slice_cells
-}
-
 # Hold scan_en and scan_mode low in func and mbist and high in shift, the only mode that shifts the chains.
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $test_level [get_ports {scan_en scan_mode}]

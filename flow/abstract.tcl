@@ -8,13 +8,8 @@ set_thread_count $::env(THREADS)
 # Read one corner only
 # With several corners loaded, every view takes the slow clock-to-output, which hides
 # hold at the top.
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -32,6 +27,15 @@ set_propagated_clock [all_clocks]
 rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
 
+# Write the port registers' clock latency
+# The top's clock tree clocks each slice this much ahead of the top's own registers.
+source $::env(FLOW_DIR)/clocks.tcl
+lassign [clock_arrival [port_registers]] count mean earliest latest
+set latency [open $out/${design}_$corner.latency w]
+puts $latency [format "%.1f %.1f %.1f %d" $mean $earliest $latest $count]
+close $latency
+puts [format "abstract: %s port registers %d, clock latency %.1f ps mean, %.1f to %.1f ps" $corner $count $mean $earliest $latest]
+
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # Report the clock latency that the view gives
@@ -45,6 +49,8 @@ foreach kind {min max} {
   }
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  # Keep the shapes near the edges unbloated, so that the top's router sees where it can reach the pins
+  # A fully blocked layer made every top wire that dropped onto a north pin short to the slice.
+  write_abstract_lef -bloat_factor 0 -edge_detail 2 $out/$design.lef
 }
 puts "abstract: $corner view written"

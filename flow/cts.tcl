@@ -5,20 +5,9 @@ set out     $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
+read_timing_views {slow fast}
 read_db $::env(PLACE_DB)
 read_sdc $::env(SDC)
 
@@ -29,38 +18,39 @@ set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
 
+# Repair every path that can meet, also while some cannot
+# Without this the repair judged the whole clock out of reach from the worst port paths,
+# stopped early and left chains of the smallest buffers on long nets.
+set_opt_config -close_reachable 1
+
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Report the clock arrival at a group of pins
-# Each pin's arrival is the middle of its early and late arrival, as the port budgets count it.
-proc clock_arrival {pins corner} {
-  set times {}
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      lappend times [expr {($early + $late) / 2.0}]
-    }
-  }
-  if {[llength $times] == 0} {
-    return {0 0 0 0}
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
+source $::env(FLOW_DIR)/clocks.tcl
 
 # Take the macro clock pins off the clock net
 # The tree builder would give the SRAMs a tree of their own, balanced by their insertion delay
 # and unrelated to the registers that feed them. They are taken off here and hung on the
 # register tree after it is built, at a tap chosen to clock them early (see below).
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-    [$inst findITerm clk] disconnect
-  }
+# The hardened blocks are taken off too, and get a tree of their own below.
+set hard_blocks {}
+if {[info exists ::env(HARD_BLOCKS)]} {
+  set hard_blocks $::env(HARD_BLOCKS)
 }
-puts "cts: [llength $macros] macro clock pins taken off the tree"
+set macros {}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    lappend blocks $inst
+  } else {
+    lappend macros $inst
+  }
+  [$inst findITerm clk] disconnect
+}
+puts "cts: [llength $macros] macro and [llength $blocks] block clock pins taken off the tree"
 
 # Build the register tree
 # Leaf drivers aim at 40 ps of slew at the slow corner, which leaves the typical corner well
@@ -130,9 +120,160 @@ dict for {column members} $columns {
     incr index
   }
 }
+puts "cts: [dict size $columns] macro columns, $index macro clock buffers"
+
+# Clock the hardened blocks
+# A block's registers sit its own insertion delay behind its clock pin. Each block hangs on
+# the node of the register tree whose arrival, with a buffer beside the block's pin and the
+# block's own latency, comes nearest to the registers' mean at the slow corner, and buffers
+# between the node and that one make up what is left. The block and the registers
+# around it then share the tree down to that node.
+if {[llength $blocks] > 0} {
+
+  # Read a block's port register latency at one corner, as its views were written
+  proc block_latency {corner} {
+    set file [open $::env(BLOCK_LATENCY_[string toupper $corner])]
+    set fields [split [string trim [read $file]]]
+    close $file
+    return [lindex $fields 0]
+  }
+
+  # Measure the registers and the nodes of the tree
+  set block_masters [lsort -unique [lmap inst [concat $macros $blocks] { [$inst getMaster] getName }]]
+  set register_pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] ref_name] ni $block_masters} {
+      lappend register_pins $pin
+    }
+  }
+  lassign [clock_arrival $register_pins slow] - registers_at
+  set nodes {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [clock_arrival [get_pins [$inst getName]/Y] slow] count arrival
+    if {$count > 0} {
+      lassign [$inst getLocation] x y
+      lappend nodes [list [$output getNet] $arrival $x $y]
+    }
+  }
+  puts [format "cts: %d tree nodes, registers at %.1f ps mean" [llength $nodes] $registers_at]
+
+  # Hang each block on its node
+  # A buffer beside the node drives the wire to a buffer beside the block's pin, so that the
+  # node takes only one more input. The two and their wire are taken as 50 ps and 0.45 ps a
+  # micron of the way from the node.
+  set taps {}
+  set index 0
+  foreach inst $blocks {
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [$pin_box yMax]
+    set goal [expr {$registers_at - [block_latency slow]}]
+    set best {}
+    foreach node $nodes {
+      lassign $node net arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set estimate [expr {$arrival + 50 + 0.45 * $distance}]
+      if {$distance > 300} {
+        continue
+      }
+      # A node that comes late counts twice its lateness, since buffers can only delay.
+      set score [expr {$estimate <= $goal ? $goal - $estimate : 2 * ($estimate - $goal)}]
+      if {$best eq {} || $score < [lindex $best 4]} {
+        set best [list $net $x $y $distance $score]
+      }
+    }
+    if {$best eq {}} {
+      error "cts: no tree node within 300 um of [$inst getName]"
+    }
+    lassign $best node_net node_x node_y distance
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_tap$index]
+    set tap_net [odb::dbNet_create $block block_clock_tap$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $node_net
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation $node_x $node_y
+    $tap setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_buffer$index]
+    set block_net [odb::dbNet_create $block block_clock$index]
+    $block_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $block_net
+    [$inst findITerm clk] connect $block_net
+    $buffer setLocation $pin_x [expr {$pin_y + round(1.5 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend taps [list $inst $buffer $pin_x $pin_y]
+    puts [format "cts: %s on %s, %.0f um away" [$inst getName] [$node_net getName] $distance]
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # Delay each block by buffers ahead of the one at its pin until it meets the registers
+  # The registers are measured again, since the taps load the tree a little.
+  lassign [clock_arrival $register_pins slow] - registers_at
+  set index 0
+  foreach tap $taps {
+    lassign $tap inst buffer pin_x pin_y
+    set goal [expr {$registers_at - [block_latency slow]}]
+    set pin [get_pins [$inst getName]/clk]
+    set delayed $buffer
+    set count 0
+    while {1} {
+      lassign [clock_arrival $pin slow] - before
+      if {$before >= $goal} {
+        break
+      }
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] block_clock_delay${index}_$count]
+      set net [odb::dbNet_create $block block_clock_delay${index}_$count]
+      $net setSigType CLOCK
+      set input_iterm [$delayed findITerm A]
+      set upstream [$input_iterm getNet]
+      $input_iterm disconnect
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $input_iterm connect $net
+      $delay setLocation [expr {$pin_x + round(($count + 1) * 1.08 * $dbu)}] [expr {$pin_y + round(1.5 * $dbu)}]
+      $delay setPlacementStatus PLACED
+      estimate_parasitics -placement
+      lassign [clock_arrival $pin slow] - after
+      incr count
+      # Keep the last buffer only if it brings the block nearer to the goal
+      if {abs($after - $goal) >= abs($before - $goal)} {
+        $input_iterm disconnect
+        $input_iterm connect $upstream
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr count -1
+        estimate_parasitics -placement
+        break
+      }
+      set delayed $delay
+    }
+    puts [format "cts: %s %d delay buffers" [$inst getName] $count]
+    incr index
+  }
+
+  # Report the blocks' port registers against the registers here
+  set block_pins [lmap inst $blocks { get_pins [$inst getName]/clk }]
+  foreach corner {slow fast} {
+    set latency [block_latency $corner]
+    lassign [clock_arrival $register_pins $corner] - register_arrival
+    foreach pin $block_pins {
+      lassign [clock_arrival $pin $corner] - block_arrival
+      puts [format "cts: %s %s clock pin %.1f ps, port registers %.1f ps, registers here %.1f ps, %.1f ps apart" \
+        $corner [get_full_name [$pin instance]] $block_arrival [expr {$block_arrival + $latency}] $register_arrival \
+        [expr {$block_arrival + $latency - $register_arrival}]]
+    }
+  }
+}
 global_connect
 detailed_placement
-puts "cts: [dict size $columns] macro columns, $index macro clock buffers"
 
 # Read the constraints again on the built tree
 # The port budgets count from the mean register arrival once the tree exists.
@@ -192,7 +333,7 @@ check_placement -verbose
 write_db $out/cts.odb
 
 # Report the tree
-set macro_names [lmap inst $macros { get_full_name [get_cells [$inst getName]] }]
+set macro_names [lmap inst [concat $macros $blocks] { get_full_name [get_cells [$inst getName]] }]
 set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[get_full_name [$pin instance]] ni $macro_names} {
@@ -208,22 +349,7 @@ foreach corner {slow fast} {
 report_macro_clocks $macros
 
 # Report port registers against their mean arrival
-set port_registers {}
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend data_inputs $port
-  }
-}
-foreach end [get_fanout -from $data_inputs -endpoints_only -flat] {
-  lappend port_registers {*}[get_pins -quiet -of_objects [$end instance] -filter "is_register_clock"]
-}
-foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[get_property $start is_register_clock]} {
-    lappend port_registers $start
-  }
-}
-set port_registers [lsort -unique $port_registers]
+set port_registers [port_registers [lsort -unique [lmap inst [concat $macros $blocks] { [$inst getMaster] getName }]]]
 foreach corner {slow fast} {
   lassign [clock_arrival $port_registers $corner] count mean earliest latest
   puts [format "cts: %s port registers %d, %.1f to %.1f ps, mean of all registers %.1f ps" \

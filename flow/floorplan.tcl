@@ -5,19 +5,9 @@ set out     $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
 # Read libraries and netlist
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
-}
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty $lib
-}
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
+read_timing_views slow
 read_verilog $::env(NETLIST)
 link_design $design
 
@@ -237,8 +227,10 @@ if {$design eq "opstage_slice"} {
   set hor_layers   {M4}
   set ver_layers   {M5}
 } else {
-  set west_middle  {op_in_valid op_in_ready acc_out_valid acc_out_ready}
-  set east_middle  {el_out_valid el_out_ready acc_in_valid acc_in_ready}
+  set west_middle  [ports {op_in_valid op_in_ready op_in_operand op_in_format op_in_scale*
+    acc_out_valid acc_out_ready acc_out_last}]
+  set east_middle  [ports {el_out_valid el_out_ready el_out_operand el_out_format el_out_last el_out_ref*
+    acc_in_valid acc_in_ready acc_in_aref* acc_in_bref* acc_in_afree acc_in_bfree acc_in_release}]
   set west_ports   [ports {op_in_* acc_out_*}]
   set east_ports   [ports {el_out_* acc_in_*}]
   set north_ports  [ports {reg_* clk rst_n scan_*}]
@@ -252,17 +244,19 @@ if {$sorted != $all_ports} {
   error "floorplan: $all_ports ports, but $sorted fall to an edge"
 }
 
-# Put valid and ready pins at the middle of their edges
-set step [expr {4 * 0.048}]
-set y [expr {$height / 2.0 - $step * [llength $west_middle] / 2.0}]
-foreach name $west_middle {
-  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
-  set y [expr {$y + $step}]
-}
-set y [expr {$height / 2.0 - $step * [llength $east_middle] / 2.0}]
-foreach name $east_middle {
-  place_pin -pin_name $name -layer M4 -location [list $width $y] -force_to_die_boundary
-  set y [expr {$y + $step}]
+# Put the pins that reach every slice at the middle of their edges
+# These are the handshakes and, at the top, the other control bits and the scale word, which
+# the scale broadcast takes north and south from there. Each then has half the height to cover.
+set step [expr {8 * 0.048}]
+foreach edge {west east} x [list 0 $width] {
+  set names [set ${edge}_middle]
+  set y [expr {$height / 2.0 - $step * [llength $names] / 2.0}]
+  set index 0
+  foreach name $names {
+    place_pin -pin_name $name -layer [lindex {M4 M6} [expr {$index % 2}]] -location [list $x $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+    incr index
+  }
 }
 
 # Hold each slice's data bits level with that slice
@@ -271,7 +265,7 @@ foreach name $east_middle {
 set placed [concat $west_middle $east_middle]
 if {$design eq "opstage"} {
   set slice_buses {
-    left  {op_in_data op_in_scale acc_out_data acc_out_scale}
+    left  {op_in_data acc_out_data acc_out_scale}
     right {el_out_data el_out_scale acc_in_data}
   }
   set bits {}
@@ -280,20 +274,51 @@ if {$design eq "opstage"} {
       dict lappend bits $bus [list $bit $name]
     }
   }
+  # Order each slice's pins as the slice's own pins, and spread them evenly over its height
+  # Each bus bit stands level with the slice pin that it feeds or is fed from, so that its
+  # station registers line up between the two and no bus runs north or south in the strips,
+  # which overflowed where they did. The pitch is even, on M4 and M6 in turn: left to the
+  # pin placer, one slice's 208 west pins were packed into 20 um.
+  set slice_pin_names {
+    op_in_data op_data acc_out_data q_data acc_out_scale q_scale
+    el_out_data el_data el_out_scale el_scale acc_in_data acc_data
+  }
   dict for {edge buses} $slice_buses {
+    set slice_pins [dict create]
     foreach bus $buses {
       set bus_bits [lsort -integer -index 0 [dict get $bits $bus]]
       set per_slice [expr {[llength $bus_bits] / [llength $slices]}]
       set first 0
       foreach slice $slices {
         set box [$slice getBBox]
-        set names [lmap item [lrange $bus_bits $first [expr {$first + $per_slice - 1}]] {lindex $item 1}]
-        set_io_pin_constraint -pin_names $names \
-          -region $edge:[expr {[$box yMin] / double($dbu)}]-[expr {[$box yMax] / double($dbu)}]
-        lappend placed {*}$names
+        set index 0
+        foreach item [lrange $bus_bits $first [expr {$first + $per_slice - 1}]] {
+          if {[dict exists $slice_pin_names $bus]} {
+            set pin_box [[$slice findITerm "[dict get $slice_pin_names $bus]\[$index\]"] getBBox]
+            set goal [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+          } else {
+            set goal [expr {([$box yMin] + ($index + 0.5) * ([$box yMax] - [$box yMin]) / $per_slice) / $dbu}]
+          }
+          dict lappend slice_pins [$slice getName] [list $goal [lindex $item 1]]
+          incr index
+        }
         incr first $per_slice
       }
       puts "floorplan: $bus on the $edge edge, $per_slice bits beside each slice"
+    }
+    set x [expr {$edge eq "left" ? 0 : $width}]
+    foreach slice $slices {
+      set box [$slice getBBox]
+      set names [lmap item [lsort -real -index 0 [dict get $slice_pins [$slice getName]]] { lindex $item 1 }]
+      set pitch [expr {([$box yMax] - [$box yMin]) / double($dbu) / [llength $names]}]
+      set y [expr {[$box yMin] / double($dbu) + $pitch / 2}]
+      set index 0
+      foreach name $names {
+        place_pin -pin_name $name -layer [lindex {M4 M6} [expr {$index % 2}]] -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+        incr index
+      }
+      lappend placed {*}$names
     }
   }
 }
@@ -340,9 +365,20 @@ foreach name $placed {
   dict set held $name 1
 }
 set_io_pin_constraint -pin_names [ports {clk scan_en scan_mode}] -region top:[expr {$width / 2 - 3}]-[expr {$width / 2 + 3}]
-set_io_pin_constraint -pin_names [lmap name $north_ports {if {[dict exists $held $name] || $name in {clk scan_en scan_mode}} continue; set name}] -region top:*
-set_io_pin_constraint -pin_names [lmap name $west_ports {if {[dict exists $held $name]} continue; set name}] -region left:*
-set_io_pin_constraint -pin_names [lmap name $east_ports {if {[dict exists $held $name]} continue; set name}] -region right:*
+foreach edge {top left right} names [list $north_ports $west_ports $east_ports] {
+  set free [lmap name $names {if {[dict exists $held $name] || $name in {clk scan_en scan_mode}} continue; set name}]
+  if {[llength $free] > 0} {
+    set_io_pin_constraint -pin_names $free -region $edge:*
+  }
+}
+
+# Make a slice's pins 0.5 um deep
+# The top's wires then land on a pin's outer end, clear of the slice's own wire at the inner
+# end, which the top's router sees only as an obstruction. With the shortest pins it left
+# end-of-line violations at 78 of them.
+if {$design eq "opstage_slice"} {
+  set_pin_length -hor_length 0.5 -ver_length 0.5
+}
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks
 
 # Swap flops for scan flops

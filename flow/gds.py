@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--block-gds", nargs="*", default=[], help="layouts of hardened blocks, each named as its LEF macro")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may stay empty")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -47,6 +48,15 @@ def main():
     for gds in args.gds:
         layout.read(gds)
         print(f"gds: merged {gds}")
+
+    # Read each hardened block over its abstract
+    # The block's layout holds the same kit cells, so a cell of the same name is replaced
+    # rather than added to, which would draw it twice.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds in args.block_gds:
+        layout.read(gds, block_options)
+        print(f"gds: merged block {gds}")
 
     # Keep only what the top cell uses
     used = set(top.called_cells()) | {top.cell_index()}

@@ -1,12 +1,7 @@
 # Layout picture
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
 read_def $::env(DEF)
 
 # Remove the power grid, which covers the cells

@@ -6,20 +6,9 @@ set step    $::env(ROUTE_STEP)
 set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
+read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
 
 # Set wire values and layers
@@ -28,6 +17,11 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
+
+# Repair every path that can meet, also while some cannot
+# Without this the repair judged the whole clock out of reach from the worst port paths,
+# stopped early and left chains of the smallest buffers on long nets.
+set_opt_config -close_reachable 1
 
 # Read the constraints on the built tree
 proc read_constraints {} {
@@ -58,11 +52,19 @@ if {$step eq "global"} {
   # M4 pins, and at the buffers' pin edge on the vertical layers. M4 and M6 therefore keep
   # all their tracks and M5 nearly all. M2 and M3, under the cell pins and rails, give up
   # the most.
+  # At the top, the channels hold only logic and M7 carries the long nets over the slices.
   set_global_routing_layer_adjustment M2 0.20
   set_global_routing_layer_adjustment M3 0.20
   set_global_routing_layer_adjustment M4 0.00
-  set_global_routing_layer_adjustment M5 0.10
+  if {$design eq "opstage_slice"} {
+    set_global_routing_layer_adjustment M5 0.10
+  } else {
+    set_global_routing_layer_adjustment M5 0.00
+  }
   set_global_routing_layer_adjustment M6 0.00
+  if {$::env(TOP_LAYER) eq "M7"} {
+    set_global_routing_layer_adjustment M7 0.00
+  }
 
   # Close the narrow gaps between stacked macros to global routing
   # Their few tracks run between two macros' pins and obstructions, and the global route
