@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists against the RTL
+# Equivalence of the routed netlists against the RTL
 
 EQUIV_TEMPLATE = tools/equiv.yaml
 EQUIV_LIBS     = $(SLOW_LIBS) $(MACRO_LIBS)
@@ -22,7 +22,7 @@ equiv-slice: EQUIV_EXTRA =
 
 equiv-top: EQUIV_TOP = $(TOP)
 equiv-top: EQUIV_DIR = $(TOP_DIR)
-equiv-top: EQUIV_NETLIST = $(TOP_DIR)/place.v
+equiv-top: EQUIV_NETLIST = $(TOP_DIR)/final.v
 equiv-top: EQUIV_WORK = $(TOP_DIR)/equiv
 equiv-top: EQUIV_BOXES = --blackbox $(SLICE)
 equiv-top: EQUIV_CLOCKS = clk reg_clk
