@@ -39,7 +39,7 @@ ci-flow-slice:
 	$(MAKE) --no-print-directory place-slice backend-slice
 
 ci-flow-top:
-	$(MAKE) --no-print-directory views-slice place-top
+	$(MAKE) --no-print-directory views-slice place-top backend-top
 
 # Constraints and taps on each placed level
 ci-early-slice:
@@ -52,7 +52,7 @@ ci-early-top:
 ci-equiv:
 	$(MAKE) --no-print-directory equiv
 
-# Scan shift, reset and MBIST simulations of the placed netlists, and each check failing on a bad copy
+# Scan shift, reset and MBIST simulations of the routed netlists, and each check failing on a bad copy
 ci-netlist-sim:
 	$(MAKE) --no-print-directory netlist-sim scan-sim-bad xcheck-bad mbist-gate-bad
 
