@@ -212,7 +212,7 @@ The slice outline is derived from the synthesized cell area at 62% utilization a
 ratio. The twelve macros cover 6,724 um2 (ten of 16.72 x 21.6 um and two of 33.25 x 46.8 um). The
 first synthesis gave 6,946 um2 of cells, and the swap to scan flops adds 967 um2, so the slice needs
 (6,946 + 967 + 6,724) / 0.62 = 23,608 um2. At 2:1 in whole rows of 0.27 um that is 217.62 x
-108.81 um (61.8% utilization). The outline is fixed at RTL freeze from the measured cell area.
+108.81 um (61.8% utilization). This outline is fixed at RTL freeze (see below).
 Macros stand in columns of at most four, and every pin edge faces a channel of logic that uses it.
 The columns keep the plan's order, and the three logic columns share the width left by the macros
 in the plan's proportions (57.7, 26.5 and 41.5 um).
@@ -244,9 +244,12 @@ The top is 16 + 217.62 + 16 = 249.64 um wide and 30 + 8 x 108.81 + 8 x 10 = 980.
 times as tall as wide. A 30 um band on the north edge holds the register port,
 the BIST controller, the reset synchronizers, the clock entry and the scan pins. Below it the slices
 stand in one column with 10 um channels between them. The west and east stations each fill a 16 um
-strip, wide enough for tap cells in every row. The single-bit valid and ready pins sit at the middle of
-their edges, and ``acc_out_ready`` is routed on M7, because only about 290 ps remain from the pin to the
-clock gates of the farthest part.
+strip, wide enough for tap cells in every row. The channels are 10 um, inside the 12 um that the
+plan allows. The pins that reach every slice sit at the middle of their edges: the valid and
+ready pins, the other control bits and ``op_in_scale``, which the scale broadcast takes north and
+south from there. Their nets are routed on M6 and M7, because only about 290 ps remain from the
+pin to the clock gates of the farthest part. Each slice's share of a data bus stands level with
+that slice, in the order of the slice pins it serves.
 
 Slices route on M1 to M6 and bring their power up as M6 straps. The top routes signals on M1 to M7,
 with M7 running north and south over the slices, and carries power on M7 to M9.
@@ -298,3 +301,12 @@ before ``q_hold`` was seen), and in the transposer's pipeline registers. The top
 station parts' egress buffers, which the handshake section above derives. Both levels stay inside the size limit of 1.5 times their
 planned cells. The element lane count per slice (``LANES``) is 16, the top of its range, which the
 128-cycle tile time needs. The RTL is written for 16 lanes only.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 1d46e2f, after the first full layout pass of both levels (clock
+trees, routing, GDS and a whole sign-off run of each level) called for no RTL change. The
+outlines above are fixed with it: the slice at 217.62 x 108.81 um from the measured cell area at
+62%, and the top at 249.64 x 980.64 um from the slice, with 10 um channels. From here an RTL
+change needs a reason from a report, a review or a failing test, named in its commit.

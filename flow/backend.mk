@@ -18,8 +18,13 @@ SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_DIR)/$(SLICE)_$(corner)
 TOP_BACKEND_ENV = $(TOP_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES) HARD_BLOCKS=$(SLICE) \
   BLOCK_LATENCY_SLOW=$(SLICE_DIR)/$(SLICE)_slow.latency BLOCK_LATENCY_FAST=$(SLICE_DIR)/$(SLICE)_fast.latency
 
+# Overflowed global-route tracks that the detailed router may take over
+# It must still finish with no violation, which stays the gate of a routed level.
+GRT_OVERFLOW_LEFT = 5
+
 # Stages of one level
-# Arguments: level, folder, environment variable, constraints, inputs from other levels.
+# Arguments: level, folder, environment variable, constraints, inputs from other levels, and
+# the routed database that finishing reads (route, or eco after a routed timing repair).
 define backend
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) image-$(1)
 cts-$(1):   $(2)/cts.odb
@@ -46,7 +51,8 @@ $(2)/grt.odb: $(2)/grt.sum $(2)/cts.odb
 	@$$($(3)) ROUTE_STEP=global INPUT_DB=$(2)/cts.odb $$(PNR_RUN) -log $$(@D)/grt.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/grt.log; exit 1; }
 	@grep -E "^route:|^Total +[0-9]" $$(@D)/grt.log
 	@overflow=$$$$(grep -E "^Total +[0-9]" $$(@D)/grt.log | tail -1 | awk '{print $$$$NF}'); \
-	  if [ "$$$$overflow" != "0" ]; then mv $$@ $$(@D)/grt_overflow.odb; echo "global route: overflow $$$$overflow, see $$(@D)/grt_congestion.rpt"; exit 1; fi
+	  if [ -z "$$$$overflow" ] || [ "$$$$overflow" -gt $(GRT_OVERFLOW_LEFT) ]; then mv $$@ $$(@D)/grt_overflow.odb; echo "global route: overflow $$$${overflow:-unread}, see $$(@D)/grt_congestion.rpt"; exit 1; fi; \
+	  if [ "$$$$overflow" != "0" ]; then echo "global route: $$$$overflow overflowed tracks left to the detailed router"; fi
 
 $(2)/route.sum: $(2)/grt.odb FORCE
 	$$(call stamp,$(2)/grt.odb flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
@@ -56,12 +62,12 @@ $(2)/route.odb: $(2)/route.sum $(2)/grt.odb
 	@$$($(3)) ROUTE_STEP=detail INPUT_DB=$(2)/grt.odb $$(PNR_RUN) -log $$(@D)/route.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/route.log; exit 1; }
 	@grep -E "^route:" $$(@D)/route.log
 
-$(2)/final.sum: $(2)/route.odb FORCE
-	$$(call stamp,$(2)/route.odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
+$(2)/final.sum: $(2)/$(6).odb FORCE
+	$$(call stamp,$(2)/$(6).odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
 
-$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.sum $(2)/route.odb
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.sum $(2)/$(6).odb
 	@echo "finishing: $$(notdir $(2))"
-	@$$($(3)) ROUTE_STEP=finish INPUT_DB=$(2)/route.odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
+	@$$($(3)) ROUTE_STEP=finish INPUT_DB=$(2)/$(6).odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
 	@grep -E "^route:" $$(@D)/final.log
 
 # Picture of the routed level
@@ -70,8 +76,20 @@ $(2)/route.png: $(2)/final.def flow/image.tcl
 	@echo "image: $$@"
 endef
 
-$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),))
-$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS)))
+$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),,route))
+$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS),eco))
+
+# Routed timing repair of the top, a scripted stage on the routed database
+.PHONY: eco-top
+eco-top: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$(TOP_DIR)/route.odb $(TOP_SDC) flow/eco.tcl $(LAYOUT_LIBRARY_SCRIPTS),$(TOP_BACKEND_ENV))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum $(TOP_DIR)/route.odb
+	@echo "routed timing repair: $(TOP)"
+	@$(TOP_BACKEND_ENV) INPUT_DB=$(TOP_DIR)/route.odb $(PNR_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -5 $(@D)/eco.log; exit 1; }
+	@grep -E "^eco:" $(@D)/eco.log
 
 .PHONY: gds-slice gds-top views-slice backend-slice backend-top
 gds-slice:     $(SLICE_DIR)/final.gds

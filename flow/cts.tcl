@@ -55,9 +55,15 @@ puts "cts: [llength $macros] macro and [llength $blocks] block clock pins taken 
 # Build the register tree
 # Leaf drivers aim at 40 ps of slew at the slow corner, which leaves the typical corner well
 # inside the 60 ps limit at register clock pins.
+# At the top, clusters of up to 40 sinks within 50 um took the tree from 700 to 650 ps and a
+# third fewer buffers, and kept the port registers within 30 ps of their mean.
+set tree_options {}
+if {[llength $hard_blocks] > 0} {
+  set tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 50}
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R} \
-  -max_slew 40
+  -max_slew 40 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -180,7 +186,7 @@ if {[llength $blocks] > 0} {
       lassign $node net arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       set estimate [expr {$arrival + 50 + 0.45 * $distance}]
-      if {$distance > 300} {
+      if {$distance > 450} {
         continue
       }
       # A node that comes late counts twice its lateness, since buffers can only delay.
@@ -190,7 +196,7 @@ if {[llength $blocks] > 0} {
       }
     }
     if {$best eq {}} {
-      error "cts: no tree node within 300 um of [$inst getName]"
+      error "cts: no tree node within 450 um of [$inst getName]"
     }
     lassign $best node_net node_x node_y distance
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_tap$index]

@@ -45,7 +45,9 @@ if {$design eq "opstage_slice"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name slices -macro -cells {opstage_slice} -halo {0 0 0 0}
+  # The top's own M5 and M6 straps stop 0.5 um short of the slices. Run up to their edges, their
+  # vias to M7 stood beside those of the slices' straps and broke the cut spacing.
+  define_pdn_grid -name slices -macro -cells {opstage_slice} -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 }
 

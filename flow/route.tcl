@@ -52,15 +52,19 @@ if {$step eq "global"} {
   # M4 pins, and at the buffers' pin edge on the vertical layers. M4 and M6 therefore keep
   # all their tracks and M5 nearly all. M2 and M3, under the cell pins and rails, give up
   # the most.
-  # At the top, the channels hold only logic and M7 carries the long nets over the slices.
-  set_global_routing_layer_adjustment M2 0.20
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4 0.00
+  # At the top, the channels hold only logic and M7 carries the long nets over the slices. The
+  # station strips beside the northmost slice overflowed M2 and M3 by 7 tracks at 0.20, and
+  # the router has room there to spare, so the top gives up only a tenth.
   if {$design eq "opstage_slice"} {
+    set_global_routing_layer_adjustment M2 0.20
+    set_global_routing_layer_adjustment M3 0.20
     set_global_routing_layer_adjustment M5 0.10
   } else {
+    set_global_routing_layer_adjustment M2 0.10
+    set_global_routing_layer_adjustment M3 0.10
     set_global_routing_layer_adjustment M5 0.00
   }
+  set_global_routing_layer_adjustment M4 0.00
   set_global_routing_layer_adjustment M6 0.00
   if {$::env(TOP_LAYER) eq "M7"} {
     set_global_routing_layer_adjustment M7 0.00
@@ -101,7 +105,12 @@ if {$step eq "global"} {
 
   # Repair on global-route wires and route again
   # The second route starts afresh, so that its congestion report is that of the final guides.
-  repair_design
+  # Slew and load keep a fifth of their limits in hand. The scan enables come off case analysis
+  # for the repair, because held constant they have no slew in the timer and repair passed
+  # them by, while sign-off read 352 ps on one against the 200 ps limit.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20 -cap_margin 20 -case_ports
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
 

@@ -1,0 +1,56 @@
+# Routed timing repair
+
+set design  $::env(DESIGN)
+set out     $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+# Read libraries at the slow and fast corners
+source $::env(FLOW_DIR)/libraries.tcl
+read_abstracts
+read_timing_views {slow fast}
+read_db $::env(INPUT_DB)
+
+# Set wire values and layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use $::env(PNR_DONT_USE)
+set_opt_config -close_reachable 1
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Repair hold and setup on extracted wires
+# Each round repairs, routes the changed nets again and extracts, and a round that loses is
+# undone. The routed top missed hold by 14 ps at the fast corner, which the global-route
+# estimate had not shown.
+set drc_report $out/eco_drc.rpt
+file delete -force $drc_report
+repair_routed_timing -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
+
+# Count what the router left
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "eco: $violations router violations"
+foreach corner {slow fast} {
+  puts [format "eco: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+
+# Keep a failed repair apart, so that make never takes it for a finished stage
+if {$violations > 0} {
+  write_db $out/eco_failed.odb
+  error "eco: $violations router violations left, see $drc_report"
+}
+write_db $out/eco.odb
