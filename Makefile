@@ -149,12 +149,15 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/image.tcl
 	@$(TOP_PNR_ENV) DEF=$(TOP_DIR)/place.def IMAGE=$@ $(IMAGE_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 	@echo "image: $@"
 
-# Picture for the README, committed with this rule as its generator
-readme-image: $(SLICE_DIR)/final.def flow/image.tcl
+# Pictures for the README, committed with this rule as their generator
+readme-image: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def flow/image.tcl
 	@mkdir -p doc/images
 	@$(SLICE_PNR_ENV) DEF=$(SLICE_DIR)/final.def IMAGE=doc/images/$(SLICE)_route.png IMAGE_WIDTH=900 \
 	  $(IMAGE_RUN) flow/image.tcl > $(SLICE_DIR)/readme_image.log 2>&1 || { tail -5 $(SLICE_DIR)/readme_image.log; exit 1; }
 	@echo "image: doc/images/$(SLICE)_route.png"
+	@$(TOP_PNR_ENV) DEF=$(TOP_DIR)/final.def IMAGE=doc/images/$(TOP)_route.png IMAGE_WIDTH=300 \
+	  $(IMAGE_RUN) flow/image.tcl > $(TOP_DIR)/readme_image.log 2>&1 || { tail -5 $(TOP_DIR)/readme_image.log; exit 1; }
+	@echo "image: doc/images/$(TOP)_route.png"
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
