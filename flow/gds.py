@@ -78,7 +78,11 @@ def main():
         print(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing))}")
         return 1
 
-    layout.write(args.out)
+    # Write without the header's dates, so that the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.set_format_from_filename(args.out)
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds: {args.out} written, {len(used)} cells")
     return 0
 
