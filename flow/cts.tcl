@@ -200,7 +200,7 @@ if {[llength $blocks] > 0} {
     }
     lassign $best node_net node_x node_y distance
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_tap$index]
-    set tap_net [odb::dbNet_create $block block_clock_tap$index]
+    set tap_net [odb::dbNet_create $block block_clock_feed$index]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $node_net
     [$tap findITerm Y] connect $tap_net
@@ -236,7 +236,7 @@ if {[llength $blocks] > 0} {
         break
       }
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] block_clock_delay${index}_$count]
-      set net [odb::dbNet_create $block block_clock_delay${index}_$count]
+      set net [odb::dbNet_create $block block_clock_delayed${index}_$count]
       $net setSigType CLOCK
       set input_iterm [$delayed findITerm A]
       set upstream [$input_iterm getNet]

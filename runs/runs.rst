@@ -120,6 +120,43 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - top-route
+     - top
+     - detailed route and routed repair
+     - -164.7
+     - -21,570
+     - +10.4 (fast)
+     - 0
+     - 0
+     - 249.64 x 980.64 um
+   * - slice-signoff-3
+     - slice
+     - sign-off (PASS)
+     - +5.7
+     - 0
+     - +11.0 (fast)
+     - 1 track left to the router
+     - 0
+     - 65.8%
+   * - flat-timing-first
+     - both, flat
+     - flat timing, earlier top layout
+     - -209.1
+     - -12,015
+     - -23.1 (fast)
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+   * - top-signoff-first
+     - top
+     - sign-off (FAIL)
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - TOP_UTIL
+
 Records
 -------
 
@@ -134,3 +171,7 @@ Records
    slice-route
    landing-trial-2
    slice-signoff-2
+   top-route
+   slice-signoff-3
+   flat-timing-first
+   top-signoff-first

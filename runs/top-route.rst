@@ -56,6 +56,16 @@ global-route repair, or extracted after routing where the route closed.
      - 0
      - -345 (extracted)
      - ``pdn.tcl``
+   * - Tree clusters of 40 sinks within 50 um; scan enables off case analysis for design repair
+     - 0
+     - 0
+     - -162
+     - ``cts.tcl``, ``place.tcl``, ``route.tcl``
+   * - Routed timing repair, three rounds (fast hold -13.8 ps before it)
+     - 0
+     - 0
+     - -164.7 (extracted), hold +10.4 at FF
+     - ``eco.tcl``
 
 Causes and fixes
 ----------------
@@ -87,5 +97,9 @@ to the next. Every path that starts or ends at a pin loses about a tenth of that
 tree in the timer. At 700 ps that is 70 ps of the 260 to 370 ps budgets, and the hold padding
 that the same derates call for at the fast corner sits on the pins' shared nets, where it costs
 the far slices setup.
+
+The routed timing repair (``eco.tcl``) repairs on extracted wires, routes the changed nets again
+and keeps a round only if it gains. On the final layout it took the fast-corner hold from
+-13.8 ps to +10.4 ps and the failing ends from 2,115 to 703, with no router violation.
 
 Unchecked here: the trial with a buffer chain per pin was judged at global route only.
