@@ -86,11 +86,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, each entering only two-flop reset synchronizers (rst_n on clk, reg_rst_n on reg_clk and on clk)"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both reset pins inactive while the chains shift through the synchronizer flops"
 
 # Register port handshake
 [[crossing]]
@@ -106,8 +101,14 @@ reason = "register port acknowledge, from clk into reg_clk through a two-flop sy
 # Register port data, held while it crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+from = ["u_reg_port.request_write", "u_reg_port.request_wdata"]
 reason = "the access is captured on reg_clk before the request rises and held until the acknowledge has crossed back; the core uses it only after the synchronized request"
+
+# The read side samples the held address every cycle, without an enable
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.request_addr"]
+reason = "the address is held from before the request rises until the acknowledge has crossed back; the read registers (u_regs.plain_word, group_entries, result_hit, result_entry) sample it every cycle and the port takes read data only two cycles after the synchronized request, when a sample taken as the address changed has been replaced"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,6 +121,13 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func", "mbist"]
 reason = "scan data is held by the tester and only shifted in while scan_en is high, which func and mbist hold low"
+
+# Register-port write data
+# Every writable field of the register map is bit 0, so the netlist reads no other bit.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's only writable fields are bit 0 of CTRL and of CLEAR; writes ignore bits 31:1, as the interface specification's register map states"
 
 # Scan flops and chains are added by the layout flow
 [[inserted]]
