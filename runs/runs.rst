@@ -150,12 +150,12 @@ router's count of overflowed tracks after placement. Records of the runs follow 
    * - top-signoff-first
      - top
      - sign-off (FAIL)
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - -183.1
+     - -21,390 (867 ends)
+     - -23.0 (shift, fast)
      - 0
-     - TOP_DRC
-     - TOP_UTIL
+     - V4 spacing, 10 markers in a fifth of the die
+     - 85.3% (35.0% outside the slices)
 
 Records
 -------
@@ -175,3 +175,4 @@ Records
    slice-signoff-3
    flat-timing-first
    top-signoff-first
+   landing-trial-3
