@@ -89,19 +89,17 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # Utilization and threshold voltages of each level
-flat-layout-slice:
-	@mkdir -p $(FLAT_DIR)
-	@LEVEL=slice FIGURES=$(FLAT_DIR)/layout_slice.txt DEF=$(SLICE_DEF) TECH_LEF=$(TECH_LEF) \
-	  LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(LAYOUT_RUN) scripts/layout_figures.tcl > $(FLAT_DIR)/layout_slice.log 2>&1 \
-	  || { tail -5 $(FLAT_DIR)/layout_slice.log; exit 1; }
-	@grep "^layout:" $(FLAT_DIR)/layout_slice.log
-
-flat-layout-top:
-	@mkdir -p $(FLAT_DIR)
-	@LEVEL=top FIGURES=$(FLAT_DIR)/layout_top.txt DEF=$(TOP_DEF) TECH_LEF=$(TECH_LEF) \
-	  LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)" $(LAYOUT_RUN) scripts/layout_figures.tcl > $(FLAT_DIR)/layout_top.log 2>&1 \
-	  || { tail -5 $(FLAT_DIR)/layout_top.log; exit 1; }
-	@grep "^layout:" $(FLAT_DIR)/layout_top.log
+# Arguments: level, its DEF, the LEFs of its blocks.
+define flat_layout
+flat-layout-$(1):
+	@mkdir -p $$(FLAT_DIR)
+	@LEVEL=$(1) FIGURES=$$(FLAT_DIR)/layout_$(1).txt DEF=$(2) TECH_LEF=$$(TECH_LEF) \
+	  LEFS="$$(CELL_LEFS) $(3)" $$(LAYOUT_RUN) scripts/layout_figures.tcl > $$(FLAT_DIR)/layout_$(1).log 2>&1 \
+	  || { tail -5 $$(FLAT_DIR)/layout_$(1).log; exit 1; }
+	@grep "^layout:" $$(FLAT_DIR)/layout_$(1).log
+endef
+$(eval $(call flat_layout,slice,$(SLICE_DEF),$(MACRO_LEFS)))
+$(eval $(call flat_layout,top,$(TOP_DEF),$(MACRO_LEFS) $(SLICE_LEF)))
 
 # Show the checks failing on bad inputs
 # The first run lacks the slice parasitics. The second times the functional mode at the slow corner

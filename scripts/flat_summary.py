@@ -71,6 +71,17 @@ def main():
     def show(figures, name):
         report(name, figures.get(name, "missing"))
 
+    # Read one figures file, or fail its name when it is missing or unreadable
+    def load(path, name, rule):
+        if not os.path.isfile(path):
+            report(name, "no figures", rule, False)
+            return None
+        try:
+            return read_figures(path)
+        except ValueError as error:
+            report(name, str(error), "figures must parse", False)
+            return None
+
     # Inputs
     for path in args.inputs:
         present = os.path.isfile(path)
@@ -92,14 +103,8 @@ def main():
 
     # Timing sessions
     for session in args.sessions:
-        path = os.path.join(args.dir, session, "figures.txt")
-        if not os.path.isfile(path):
-            report(f"flat_{session}", "no figures", "session must finish", False)
-            continue
-        try:
-            figures = read_figures(path)
-        except ValueError as error:
-            report(f"flat_{session}", str(error), "figures must parse", False)
+        figures = load(os.path.join(args.dir, session, "figures.txt"), f"flat_{session}", "session must finish")
+        if figures is None:
             continue
         prefix = f"flat_{session}_"
         if figures.get(prefix + "complete") != "1":
@@ -144,14 +149,8 @@ def main():
     cells = {}
     slvt = {}
     for level in args.levels:
-        path = os.path.join(args.dir, f"layout_{level}.txt")
-        if not os.path.isfile(path):
-            report(f"layout_{level}", "no figures", "layout figures must exist", False)
-            continue
-        try:
-            figures = read_figures(path)
-        except ValueError as error:
-            report(f"layout_{level}", str(error), "figures must parse", False)
+        figures = load(os.path.join(args.dir, f"layout_{level}.txt"), f"layout_{level}", "layout figures must exist")
+        if figures is None:
             continue
         prefix = f"layout_{level}_"
         show(figures, prefix + "def")
