@@ -28,6 +28,19 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source $::env(FLOW_DIR)/clocks.tcl
 
+# Add a placed clock buffer fed from a net, and return it with the new net that it drives
+proc add_clock_buffer {master name net_name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
 # Take the macro clock pins off the clock net
 # The tree builder would give the SRAMs a tree of their own, balanced by their insertion delay
 # and unrelated to the registers that feed them. They are taken off here and hung on the
@@ -106,23 +119,13 @@ set index 0
 dict for {column members} $columns {
   set ys [lmap member $members { lindex $member 2 }]
   set column_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] macro_clock_column_buffer$index]
-  set column_net [odb::dbNet_create $block macro_clock_column$index]
-  $column_net setSigType CLOCK
-  [$driver findITerm A] connect $root_net
-  [$driver findITerm Y] connect $column_net
-  $driver setLocation [expr {round($column * $dbu)}] [expr {round($column_y * $dbu)}]
-  $driver setPlacementStatus PLACED
+  lassign [add_clock_buffer BUFx12f_ASAP7_75t_R macro_clock_column_buffer$index macro_clock_column$index \
+    $root_net [expr {round($column * $dbu)}] [expr {round($column_y * $dbu)}]] - column_net
   foreach member $members {
     lassign $member inst x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] macro_clock_buffer$index]
-    set macro_net [odb::dbNet_create $block macro_clock$index]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $column_net
-    [$buffer findITerm Y] connect $macro_net
+    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R macro_clock_buffer$index macro_clock$index \
+      $column_net [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] - macro_net
     [$inst findITerm clk] connect $macro_net
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
     incr index
   }
 }
@@ -199,21 +202,11 @@ if {[llength $blocks] > 0} {
       error "cts: no tree node within 450 um of [$inst getName]"
     }
     lassign $best node_net node_x node_y distance
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_tap$index]
-    set tap_net [odb::dbNet_create $block block_clock_feed$index]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $node_net
-    [$tap findITerm Y] connect $tap_net
-    $tap setLocation $node_x $node_y
-    $tap setPlacementStatus PLACED
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] block_clock_buffer$index]
-    set block_net [odb::dbNet_create $block block_clock$index]
-    $block_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm Y] connect $block_net
+    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R block_clock_tap$index block_clock_feed$index \
+      $node_net $node_x $node_y] - tap_net
+    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R block_clock_buffer$index block_clock$index \
+      $tap_net $pin_x [expr {$pin_y + round(1.5 * $dbu)}]] buffer block_net
     [$inst findITerm clk] connect $block_net
-    $buffer setLocation $pin_x [expr {$pin_y + round(1.5 * $dbu)}]
-    $buffer setPlacementStatus PLACED
     lappend taps [list $inst $buffer $pin_x $pin_y]
     puts [format "cts: %s on %s, %.0f um away" [$inst getName] [$node_net getName] $distance]
     incr index
@@ -235,17 +228,12 @@ if {[llength $blocks] > 0} {
       if {$before >= $goal} {
         break
       }
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] block_clock_delay${index}_$count]
-      set net [odb::dbNet_create $block block_clock_delayed${index}_$count]
-      $net setSigType CLOCK
       set input_iterm [$delayed findITerm A]
       set upstream [$input_iterm getNet]
       $input_iterm disconnect
-      [$delay findITerm A] connect $upstream
-      [$delay findITerm Y] connect $net
+      lassign [add_clock_buffer BUFx4f_ASAP7_75t_R block_clock_delay${index}_$count block_clock_delayed${index}_$count \
+        $upstream [expr {$pin_x + round(($count + 1) * 1.08 * $dbu)}] [expr {$pin_y + round(1.5 * $dbu)}]] delay net
       $input_iterm connect $net
-      $delay setLocation [expr {$pin_x + round(($count + 1) * 1.08 * $dbu)}] [expr {$pin_y + round(1.5 * $dbu)}]
-      $delay setPlacementStatus PLACED
       estimate_parasitics -placement
       lassign [clock_arrival $pin slow] - after
       incr count

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/routing.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -32,16 +33,7 @@ repair_routed_timing -hold_margin 5 \
   -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
 
 # Count what the router left
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
+set violations [router_violations $drc_report]
 puts "eco: $violations router violations"
 foreach corner {slow fast} {
   puts [format "eco: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \

@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/routing.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -156,16 +157,7 @@ if {$step eq "global"} {
   # Route in detail
   detailed_route -output_drc $out/route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
-  set violations 0
-  if {[file exists $out/route_drc.rpt]} {
-    set report [open $out/route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $report
-  }
+  set violations [router_violations $out/route_drc.rpt]
   puts "route: $violations router violations"
 
   # Keep a failed route apart, so that make never takes it for a finished stage
