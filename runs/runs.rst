@@ -176,3 +176,4 @@ Records
    flat-timing-first
    top-signoff-first
    landing-trial-3
+   landing-trial-4

@@ -44,9 +44,12 @@ slices are simulated as their RTL. The verdict is SIGNOFF FAIL. The report's lin
    * - drc
      - fail: V4 spacing, 10 markers in the 495 of 2,475 windows the deck ran
      - At the slices' west edge (x 16.12 um), between the top's vias and the slice's. Open
-   * - routing, ir, clocks, sdc, constrained, exceptions, levels, record
-     - had not finished when this record was written, after 75 minutes in the timing audits and
-       the drop analysis, and are not counted as passed
+   * - ir
+     - pass: 1.83% on VDD and 1.64% on VSS against 2%, fed at the generated bump points
+     -
+   * - routing, clocks, sdc, constrained, exceptions, levels, record
+     - had not finished when this record was written, after 150 minutes in the timing audits,
+       and are not counted as passed
      - levels and record must fail (see ``signoff/pending``)
 
 The layout figures of the final layouts (``scripts/layout_figures.tcl``): the top's cells and
