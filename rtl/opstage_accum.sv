@@ -778,12 +778,19 @@ module opstage_accum (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. In a gate-level run of the top, this module's reset
+  // comes from the top's random start state for a few cycles, and the state held then is no fault.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) checks_armed <= checks_armed || rst;
+
   // check queue bounds and buffer conflicts
-  assert property (@(posedge clk) disable iff (rst) !ref_pop || (ref_fill != 2'd0));
-  assert property (@(posedge clk) disable iff (rst) !in_first || (request_left == 5'd0));
-  assert property (@(posedge clk) disable iff (rst) out_count <= 5'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) held <= 4'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !ref_pop || (ref_fill != 2'd0));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !in_first || (request_left == 5'd0));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) out_count <= 5'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) held <= 4'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(stage_valid && read_issue && (stage_count[6] == read_buffer)));
+`endif
 
 endmodule

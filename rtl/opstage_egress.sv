@@ -262,7 +262,14 @@ module opstage_egress (
   assign idle = (stage_valid == 3'b000) && !parked && !plane_read && fifo_count == 2'd0
                 && in_flight == 2'd0;
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. In a gate-level run of the top, this module's reset
+  // comes from the top's random start state for a few cycles, and the state held then is no fault.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) checks_armed <= checks_armed || rst;
+
   // check that a parked beat is never overwritten
-  rule_park_free: assert property (@(posedge clk) disable iff (rst) !(stage_valid[2] && parked));
+  rule_park_free: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(stage_valid[2] && parked));
+`endif
 
 endmodule

@@ -91,7 +91,14 @@ module opstage_element_banks (
   assign a_rdata = slot_rdata[1:0];
   assign b_rdata = slot_rdata[3:2];
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. In a gate-level run of the top, this module's reset
+  // comes from the top's random start state for a few cycles, and the state held then is no fault.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) checks_armed <= checks_armed || rst;
+
   // check that no slot is written and read in one cycle
-  rule_slot_exclusive: assert property (@(posedge clk) disable iff (rst) (slot_write & slot_read) == 4'b0000);
+  rule_slot_exclusive: assert property (@(posedge clk) disable iff (rst || !checks_armed) (slot_write & slot_read) == 4'b0000);
+`endif
 
 endmodule

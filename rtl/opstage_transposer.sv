@@ -166,11 +166,18 @@ module opstage_transposer (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset. In a gate-level run of the top, this module's reset
+  // comes from the top's random start state for a few cycles, and the state held then is no fault.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) checks_armed <= checks_armed || rst;
+
   // check integration rules
-  rule_plane_exclusive: assert property (@(posedge clk) disable iff (rst)
+  rule_plane_exclusive: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(wr_valid && rd_valid && wr_plane == rd_plane));
 
-  rule_format_constant: assert property (@(posedge clk) disable iff (rst)
+  rule_format_constant: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(wr_valid && wr_beat != 7'd0) || wr_format == plane_fp4[wr_plane]);
+`endif
 
 endmodule
