@@ -96,7 +96,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum $(SLICE_DIR)/synth.v
 
 # Slice placement
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl,$(SLICE_PNR_ENV))
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl,$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum $(SLICE_DIR)/floorplan.odb
 	@echo "placement: $(SLICE)"
@@ -129,7 +129,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v $(SLICE_DI
 	@grep -E "^(floorplan|scan):" $(@D)/floorplan.log
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl,$(TOP_PNR_ENV))
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl,$(TOP_PNR_ENV))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum $(TOP_DIR)/floorplan.odb
 	@echo "placement: $(TOP)"

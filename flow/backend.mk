@@ -9,7 +9,7 @@ PYTHON_EXE  ?= python3
 GDS_ALLOW_EMPTY = fake.*
 
 # Scripts that every layout stage sources
-LAYOUT_LIBRARY_SCRIPTS = flow/libraries.tcl flow/clocks.tcl flow/routing.tcl
+LAYOUT_LIBRARY_SCRIPTS = flow/libraries.tcl flow/clocks.tcl flow/routing.tcl flow/modes.tcl
 
 SLICE_BACKEND_ENV = $(SLICE_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES)
 
@@ -23,13 +23,13 @@ TOP_BACKEND_ENV = $(TOP_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES)
 GRT_OVERFLOW_LEFT = 5
 
 # Stages of one level
-# Arguments: level, folder, environment variable, constraints, inputs from other levels, and
-# the routed database that finishing reads (route, or eco after a routed timing repair).
+# Arguments: level, folder, environment variable, constraints and inputs from other levels.
 define backend
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) image-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) image-$(1)
 cts-$(1):   $(2)/cts.odb
 grt-$(1):   $(2)/grt.odb
 route-$(1): $(2)/route.odb
+eco-$(1):   $(2)/eco.odb
 final-$(1): $(2)/final.odb
 image-$(1): $(2)/route.png
 
@@ -62,12 +62,21 @@ $(2)/route.odb: $(2)/route.sum $(2)/grt.odb
 	@$$($(3)) ROUTE_STEP=detail INPUT_DB=$(2)/grt.odb $$(PNR_RUN) -log $$(@D)/route.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/route.log; exit 1; }
 	@grep -E "^route:" $$(@D)/route.log
 
-$(2)/final.sum: $(2)/$(6).odb FORCE
-	$$(call stamp,$(2)/$(6).odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
+# Routed timing repair, a scripted stage on the routed database
+$(2)/eco.sum: $(2)/route.odb FORCE
+	$$(call stamp,$(2)/route.odb $(4) flow/eco.tcl $(LAYOUT_LIBRARY_SCRIPTS) $(5),$$($(3)))
 
-$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.sum $(2)/$(6).odb
+$(2)/eco.odb: $(2)/eco.sum $(2)/route.odb
+	@echo "routed timing repair: $$(notdir $(2))"
+	@$$($(3)) INPUT_DB=$(2)/route.odb $$(PNR_RUN) -log $$(@D)/eco.log flow/eco.tcl > /dev/null || { tail -5 $$(@D)/eco.log; exit 1; }
+	@grep -E "^eco:" $$(@D)/eco.log
+
+$(2)/final.sum: $(2)/eco.odb FORCE
+	$$(call stamp,$(2)/eco.odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
+
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.sum $(2)/eco.odb
 	@echo "finishing: $$(notdir $(2))"
-	@$$($(3)) ROUTE_STEP=finish INPUT_DB=$(2)/$(6).odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
+	@$$($(3)) ROUTE_STEP=finish INPUT_DB=$(2)/eco.odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
 	@grep -E "^route:" $$(@D)/final.log
 
 # Picture of the routed level
@@ -76,20 +85,8 @@ $(2)/route.png: $(2)/final.def flow/image.tcl
 	@echo "image: $$@"
 endef
 
-$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),,route))
-$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS),eco))
-
-# Routed timing repair of the top, a scripted stage on the routed database
-.PHONY: eco-top
-eco-top: $(TOP_DIR)/eco.odb
-
-$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$(TOP_DIR)/route.odb $(TOP_SDC) flow/eco.tcl $(LAYOUT_LIBRARY_SCRIPTS),$(TOP_BACKEND_ENV))
-
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum $(TOP_DIR)/route.odb
-	@echo "routed timing repair: $(TOP)"
-	@$(TOP_BACKEND_ENV) INPUT_DB=$(TOP_DIR)/route.odb $(PNR_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -5 $(@D)/eco.log; exit 1; }
-	@grep -E "^eco:" $(@D)/eco.log
+$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),))
+$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS)))
 
 .PHONY: gds-slice gds-top views-slice backend-slice backend-top
 gds-slice:     $(SLICE_DIR)/final.gds

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/modes.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(PLACE_DB)
@@ -271,9 +272,7 @@ detailed_placement
 
 # Read the constraints again on the built tree
 # The port budgets count from the mean register arrival once the tree exists.
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints func
 estimate_parasitics -placement
 
 # Buffer the ports
@@ -307,20 +306,9 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
 # Repair hold in scan shift too
-# Shift mode times the scan inputs and the chains, which functional mode holds still.
-# Sourcing the constraints again keeps the functional exceptions on the scan ports, so
-# they are taken off first, and the shift budgets are taken off again afterwards.
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
-set ::env(SIGNOFF_MODE) shift
-source $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints shift
 repair_timing -hold -hold_margin 10
-unset ::env(SIGNOFF_MODE)
-unset_input_delay -clock clk [get_ports scan_in*]
-unset_output_delay -clock clk [get_ports scan_out*]
-source $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints func
 detailed_placement
 check_placement -verbose
 

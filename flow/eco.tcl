@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/modes.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -17,20 +18,26 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
 set_opt_config -close_reachable 1
 
-# Read the constraints on the built tree
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # Repair hold and setup on extracted wires
 # Each round repairs, routes the changed nets again and extracts, and a round that loses is
 # undone. The routed top missed hold by 14 ps at the fast corner, which the global-route
-# estimate had not shown.
+# estimate had not shown. The slice aims 10 ps over its setup, because its timing views take
+# its worst internal path as the minimum period of its clock pin (743.2 ps against 740.7 at
+# a flow slack of -2.5 ps).
 set drc_report $out/eco_drc.rpt
 file delete -force $drc_report
-repair_routed_timing -hold_margin 5 \
+set repair_args [list -hold_margin 5 -setup_margin 10 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]
+  -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]]
+read_mode_constraints func
+repair_routed_timing {*}$repair_args
+
+# Repair hold in scan shift on the routed wires too
+# Routing moved the scan inputs' hold as much as any other path's: the top's pass-through scan
+# inputs into the slices missed it by 23 ps at the fast corner in sign-off.
+read_mode_constraints shift
+repair_routed_timing {*}$repair_args -skip_design
+read_mode_constraints func
 
 # Count what the router left
 set violations [router_violations $drc_report]

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 
 # Read libraries and the floorplan
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/modes.tcl
 read_abstracts
 read_timing_views slow
 read_db $::env(FLOORPLAN_DB)
@@ -52,13 +53,9 @@ if {$design eq "opstage"} {
 }
 
 # Place for timing
-# The scan enables come off case analysis for the design repair, because held constant they
-# have no slew in the timer and repair passed them by.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20 -case_ports
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_design_with_scan_enables
 
 # Repair setup with a small margin
 repair_timing -setup -setup_margin 10
@@ -140,9 +137,7 @@ if {$design eq "opstage"} {
 # timed them (up to 32 um at the slice), which left the slice 12 ps short where the
 # repair had met its margin.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20 -case_ports
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_design_with_scan_enables
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/modes.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -24,13 +25,6 @@ set_dont_use $::env(PNR_DONT_USE)
 # stopped early and left chains of the smallest buffers on long nets.
 set_opt_config -close_reachable 1
 
-# Read the constraints on the built tree
-proc read_constraints {} {
-  set ::clock_tree_built 1
-  source $::env(SDC)
-  set_propagated_clock [all_clocks]
-}
-
 # Report slack at both corners
 proc report_slack {stage} {
   foreach corner {slow fast} {
@@ -45,7 +39,47 @@ set block [ord::get_db_block]
 if {$step eq "global"} {
 
   estimate_parasitics -placement
-  read_constraints
+  read_mode_constraints func
+
+  # Keep the vias of the two levels apart at the slice pins
+  # The slice's pins are M4 on its west and east edges and M5 on its north and south edges.
+  # The top's abstract of a slice shows no cuts, and the top's router dropped V4 vias onto
+  # west pins 24 nm from the slice's own, against 33 nm of V4 spacing (top-signoff-first). The
+  # top therefore has no metal of the layers next to a pin's layer over the slice's pin strips,
+  # so that it meets each pin from outside the slice on the pin's own layer, and the slice
+  # keeps its own vias 0.1 um inside its west and east edges. Its north and south strips stay
+  # open, because the macros' and the bottom row's M4 pins lie there.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$design eq "opstage_slice"} {
+    set outlines [list [$block getDieArea]]
+    set depth 0.1
+    set north_south {}
+  } else {
+    set north_south {M4 M6}
+    set outlines {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "opstage_slice"} {
+        lappend outlines [$inst getBBox]
+      }
+    }
+    set depth 0.6
+  }
+  set strip [expr {round($depth * $dbu)}]
+  set obstructions 0
+  foreach box $outlines {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach layer {M3 M5} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 [expr {$x0 + $strip}] $y1
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$x1 - $strip}] $y0 $x1 $y1
+      incr obstructions 2
+    }
+    foreach layer $north_south {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 [expr {$y0 + $strip}]
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [expr {$y1 - $strip}] $x1 $y1
+      incr obstructions 2
+    }
+  }
+  puts "route: $obstructions obstructions of $depth um along the slice edges"
 
   # Reduce routing capacity by layer
   # The congestion maps of the first routes showed overflow only at the macros' pin edges,
@@ -106,28 +140,13 @@ if {$step eq "global"} {
 
   # Repair on global-route wires and route again
   # The second route starts afresh, so that its congestion report is that of the final guides.
-  # Slew and load keep a fifth of their limits in hand. The scan enables come off case analysis
-  # for the repair, because held constant they have no slew in the timer and repair passed
-  # them by, while sign-off read 352 ps on one against the 200 ps limit.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 20 -cap_margin 20 -case_ports
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  # Slew and load keep a fifth of their limits in hand. Hold is repaired in shift too.
+  repair_design_with_scan_enables
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
-
-  # Repair hold in scan shift too
-  # Shift mode times the scan inputs and the chains, which functional mode holds still.
-  # Sourcing the constraints again keeps the functional exceptions on the scan ports, so
-  # they are taken off first, and the shift budgets are taken off again afterwards.
-  unset_path_exceptions -from [get_ports scan_in*]
-  unset_path_exceptions -to [get_ports scan_out*]
-  set ::env(SIGNOFF_MODE) shift
-  read_constraints
+  read_mode_constraints shift
   repair_timing -hold -hold_margin 10
-  unset ::env(SIGNOFF_MODE)
-  unset_input_delay -clock clk [get_ports scan_in*]
-  unset_output_delay -clock clk [get_ports scan_out*]
-  read_constraints
+  read_mode_constraints func
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
@@ -189,7 +208,7 @@ if {$step eq "global"} {
   write_spef $out/final.spef
   read_spef -corner slow $out/final.spef
   read_spef -corner fast $out/final.spef
-  read_constraints
+  read_mode_constraints func
   report_slack "extracted"
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
