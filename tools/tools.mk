@@ -10,6 +10,9 @@ PNR         = laypnr
 PNR_OPTS    = -no_init -no_splash -threads $(THREADS) -exit
 PNR_RUN     = $(PNR) $(PNR_OPTS)
 
+# Procedures that hold the place-and-route tool's own commands, which the layout scripts call
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 SIM         = poppy
 SIM_OPTS    = sim
 
