@@ -34,13 +34,16 @@ proc layout_route_nets_on {layers nets} {
 
 # Repair timing on a routed database
 # Each round repairs, routes the changed nets again and extracts, and a round that loses is
-# undone. Design rules are repaired too unless design_rules is 0.
-proc layout_routed_repair {setup_margin hold_margin rules_file drc_report top_layer design_rules} {
+# undone. Design rules are repaired too unless design_rules is 0, and hold unless hold is 0.
+proc layout_routed_repair {setup_margin hold_margin rules_file drc_report top_layer design_rules {hold 1}} {
   set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules_file] \
     -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $top_layer]]
   if {!$design_rules} {
     lappend options -skip_design
+  }
+  if {!$hold} {
+    lappend options -skip_hold
   }
   repair_routed_timing {*}$options
 }
