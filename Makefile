@@ -66,7 +66,7 @@ endef
 SYNTH_ENV = THREADS=$(THREADS) SDC_READ_DIR=$(SDC_DIR) \
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)"
 
-PNR_ENV = THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+PNR_ENV = THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
   PNR_DONT_USE="$(PNR_DONT_USE)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) SCAN_MAIN_CLOCK=clk SYNC_FIRST_STAGE=$(SYNC_FIRST_STAGE)
 
@@ -96,7 +96,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum $(SLICE_DIR)/synth.v
 
 # Slice placement
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl,$(SLICE_PNR_ENV))
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS),$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum $(SLICE_DIR)/floorplan.odb
 	@echo "placement: $(SLICE)"
@@ -116,20 +116,24 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@grep -E "FLOW-040|^cells|^registers|^area|^worst slack" $(@D)/synth.log
 
 # Top floorplan and placement on the slice views
-TOP_PNR_ENV = $(PNR_ENV) DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) BLOCK_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/$(SLICE).lef" \
+# The top bars the ICGx*DC clock gates, whose enable setup at the slow corner is 75 to 95 ps against
+# 41 to 55 ps for the other sizes: the enables of the west station's pin registers come straight
+# from the pins, and the tree builder had sized their gates to ICGx8DC.
+TOP_PNR_ENV = $(PNR_ENV) PNR_DONT_USE="$(PNR_DONT_USE) ICGx*DC_ASAP7*" DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) \
+  BLOCK_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/$(SLICE).lef" \
   BLOCK_LIBS="$(MACRO_LIBS)" BLOCK_SLOW_LIBS=$(SLICE_DIR)/$(SLICE)_slow.lib BLOCK_FAST_LIBS=$(SLICE_DIR)/$(SLICE)_fast.lib TOP_LAYER=M7 SCAN_CHAINS=$(TOP_SCAN_CHAINS) PLACE_DENSITY=0.60 \
   SDC=$(TOP_SDC)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib FORCE
 	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/libraries.tcl,$(TOP_PNR_ENV))
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v | $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib
 	@echo "floorplan: $(TOP)"
 	@$(TOP_PNR_ENV) NETLIST=$(TOP_DIR)/synth.v $(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -5 $(@D)/floorplan.log; exit 1; }
 	@grep -E "^(floorplan|scan):" $(@D)/floorplan.log
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl,$(TOP_PNR_ENV))
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS),$(TOP_PNR_ENV))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum $(TOP_DIR)/floorplan.odb
 	@echo "placement: $(TOP)"

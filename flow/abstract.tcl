@@ -9,6 +9,7 @@ set_thread_count $::env(THREADS)
 # With several corners loaded, every view takes the slow clock-to-output, which hides
 # hold at the top.
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 read_abstracts
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
@@ -51,6 +52,6 @@ foreach kind {min max} {
 if {$corner eq "slow"} {
   # Keep the shapes near the edges unbloated, so that the top's router sees where it can reach the pins
   # A fully blocked layer made every top wire that dropped onto a north pin short to the slice.
-  write_abstract_lef -bloat_factor 0 -edge_detail 2 $out/$design.lef
+  layout_write_abstract $out/$design.lef
 }
 puts "abstract: $corner view written"

@@ -9,7 +9,7 @@ PYTHON_EXE  ?= python3
 GDS_ALLOW_EMPTY = fake.*
 
 # Scripts that every layout stage sources
-LAYOUT_LIBRARY_SCRIPTS = flow/libraries.tcl flow/clocks.tcl flow/routing.tcl flow/modes.tcl
+LAYOUT_LIBRARY_SCRIPTS = flow/libraries.tcl flow/clocks.tcl flow/routing.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS)
 
 SLICE_BACKEND_ENV = $(SLICE_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES)
 

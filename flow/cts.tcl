@@ -6,7 +6,9 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/broadcast.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(PLACE_DB)
@@ -20,9 +22,7 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
 
 # Repair every path that can meet, also while some cannot
-# Without this the repair judged the whole clock out of reach from the worst port paths,
-# stopped early and left chains of the smallest buffers on long nets.
-set_opt_config -close_reachable 1
+layout_repair_settings
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -71,13 +71,23 @@ puts "cts: [llength $macros] macro and [llength $blocks] block clock pins taken 
 # inside the 60 ps limit at register clock pins.
 # At the top, clusters of up to 40 sinks within 50 um took the tree from 700 to 650 ps and a
 # third fewer buffers, and kept the port registers within 30 ps of their mean.
+# At the top, clock gates may be copied, so that each copy clocks its registers without a tree
+# below it and sits as late as they do (the gates of the west station's pin registers were
+# clocked 120 ps ahead of the registers' mean, which their enables from the pins paid for).
+# The tree stays of RVT buffers: an LVT tree brought the registers to 585 ps at the slow
+# corner, while the southmost slices' clock pins, 930 um from the clock pin, could not be
+# reached before 420 to 435 ps, which with their 230 ps of latency left them 65 to 80 ps
+# behind the registers, and hold repair then stopped at its limit of 17,800 buffers.
 set tree_options {}
+set clone_gates 0
 if {[llength $hard_blocks] > 0} {
   set tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 50}
+  set clone_gates 1
 }
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+set clock_buffer BUFx12f_ASAP7_75t_R
+clock_tree_synthesis -root_buf $clock_buffer \
   -buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R} \
-  -max_slew 40 {*}$tree_options
+  {*}$tree_options {*}[layout_tree_options 40 $clone_gates]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -120,11 +130,11 @@ set index 0
 dict for {column members} $columns {
   set ys [lmap member $members { lindex $member 2 }]
   set column_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [add_clock_buffer BUFx12f_ASAP7_75t_R macro_clock_column_buffer$index macro_clock_column$index \
+  lassign [add_clock_buffer $clock_buffer macro_clock_column_buffer$index macro_clock_column$index \
     $root_net [expr {round($column * $dbu)}] [expr {round($column_y * $dbu)}]] - column_net
   foreach member $members {
     lassign $member inst x y
-    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R macro_clock_buffer$index macro_clock$index \
+    lassign [add_clock_buffer $clock_buffer macro_clock_buffer$index macro_clock$index \
       $column_net [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] - macro_net
     [$inst findITerm clk] connect $macro_net
     incr index
@@ -174,45 +184,109 @@ if {[llength $blocks] > 0} {
   }
   puts [format "cts: %d tree nodes, registers at %.1f ps mean" [llength $nodes] $registers_at]
 
-  # Hang each block on its node
-  # A buffer beside the node drives the wire to a buffer beside the block's pin, so that the
-  # node takes only one more input. The two and their wire are taken as 50 ps and 0.45 ps a
-  # micron of the way from the node.
-  set taps {}
-  set index 0
-  foreach inst $blocks {
+  # Hang a block on a node of the tree
+  # The node is the one whose estimate comes nearest to the goal. A buffer beside the node
+  # starts a chain of LVT repeaters at most 60 um apart, up from the node and then across,
+  # that ends in a buffer beside the block's pin (one tap wire of 265 um took 436 ps of slew
+  # against the 200 ps limit). The chain is taken as 50 ps and the given time a micron.
+  # Returns the buffer at the pin, the chain's cells and nets, the node's arrival and the
+  # chain's length.
+  proc hang_block {inst index goal per_um nodes} {
+    set dbu $::dbu
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [$pin_box yMax]
-    set goal [expr {$registers_at - [block_latency slow]}]
     set best {}
     foreach node $nodes {
       lassign $node net arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set estimate [expr {$arrival + 50 + 0.45 * $distance}]
-      if {$distance > 450} {
-        continue
-      }
+      set estimate [expr {$arrival + 50 + $per_um * $distance}]
       # A node that comes late counts twice its lateness, since buffers can only delay.
       set score [expr {$estimate <= $goal ? $goal - $estimate : 2 * ($estimate - $goal)}]
       if {$best eq {} || $score < [lindex $best 4]} {
-        set best [list $net $x $y $distance $score]
+        set best [list $net $x $y $distance $score $estimate $arrival]
       }
     }
-    if {$best eq {}} {
-      error "cts: no tree node within 450 um of [$inst getName]"
+    lassign $best node_net node_x node_y distance - estimate node_arrival
+    set end_y [expr {$pin_y + round(1.5 * $dbu)}]
+    set rise [expr {abs($end_y - $node_y)}]
+    set run [expr {abs($pin_x - $node_x)}]
+    set steps [expr {max(1, int(ceil(($rise + $run) / (60.0 * $dbu))))}]
+    set net $node_net
+    set cells {}
+    set nets {}
+    for {set step 0} {$step < $steps} {incr step} {
+      set along [expr {($rise + $run) * double($step) / $steps}]
+      if {$along <= $rise} {
+        set x $node_x
+        set y [expr {round($node_y + ($end_y > $node_y ? 1 : -1) * $along)}]
+      } else {
+        set x [expr {round($node_x + ($pin_x > $node_x ? 1 : -1) * ($along - $rise))}]
+        set y $end_y
+      }
+      lassign [add_clock_buffer BUFx12f_ASAP7_75t_L block_clock_tap${index}_$step block_clock_feed${index}_$step \
+        $net $x $y] cell net
+      lappend cells $cell
+      lappend nets $net
     }
-    lassign $best node_net node_x node_y distance
-    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R block_clock_tap$index block_clock_feed$index \
-      $node_net $node_x $node_y] - tap_net
-    lassign [add_clock_buffer BUFx12f_ASAP7_75t_R block_clock_buffer$index block_clock$index \
-      $tap_net $pin_x [expr {$pin_y + round(1.5 * $dbu)}]] buffer block_net
+    lassign [add_clock_buffer BUFx12f_ASAP7_75t_L block_clock_buffer$index block_clock$index \
+      $net $pin_x $end_y] buffer block_net
+    lappend cells $buffer
+    lappend nets $block_net
     [$inst findITerm clk] connect $block_net
-    lappend taps [list $inst $buffer $pin_x $pin_y]
-    puts [format "cts: %s on %s, %.0f um away" [$inst getName] [$node_net getName] $distance]
+    puts [format "cts: %s on %s at %.1f ps, %.0f um away, %d repeaters, estimate %.1f ps for %.1f ps" \
+      [$inst getName] [$node_net getName] $node_arrival $distance $steps $estimate $goal]
+    return [list $buffer $cells $nets $node_arrival $distance]
+  }
+
+  # Take a block's chain off again
+  proc unhang_block {inst cells nets} {
+    [$inst findITerm clk] disconnect
+    foreach cell $cells {
+      odb::dbInst_destroy $cell
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Hang each block, measure its clock pin, and hang a late one again
+  # The first estimate takes 0.45 ps a micron. A block that comes more than 10 ps late is hung
+  # again with the time a micron that its own chain took, at most twice, since buffers can only
+  # delay. (The southmost slice's pin lies 930 um from the clock pin, and its first chain of
+  # 360 um took 0.69 ps a micron.)
+  set goal [expr {$registers_at - [block_latency slow]}]
+  set hangs [dict create]
+  set index 0
+  foreach inst $blocks {
+    dict set hangs $index [list $inst 0.45 {*}[hang_block $inst $index $goal 0.45 $nodes]]
     incr index
   }
   estimate_parasitics -placement
+  for {set round 0} {$round < 2} {incr round} {
+    set again 0
+    dict for {index hang} $hangs {
+      lassign $hang inst per_um buffer cells nets node_arrival distance
+      lassign [clock_arrival [get_pins [$inst getName]/clk] slow] - arrival
+      if {$arrival > $goal + 10} {
+        unhang_block $inst $cells $nets
+        set per_um [expr {max($per_um, ($arrival - $node_arrival - 50) / max($distance, 20.0))}]
+        dict set hangs $index [list $inst $per_um {*}[hang_block $inst $index $goal $per_um $nodes]]
+        incr again
+      }
+    }
+    puts "cts: $again blocks hung again in round [expr {$round + 1}]"
+    if {$again == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set taps {}
+  dict for {index hang} $hangs {
+    lassign $hang inst - buffer
+    set pin_box [[$inst findITerm clk] getBBox]
+    lappend taps [list $inst $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
+  }
 
   # Delay each block by buffers ahead of the one at its pin until it meets the registers
   # The registers are measured again, since the taps load the tree a little.
@@ -303,11 +377,11 @@ report_macro_clocks $macros
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Repair hold in scan shift too
 read_mode_constraints shift
-repair_timing -hold -hold_margin 10
+repair_hold 10
 read_mode_constraints func
 detailed_placement
 check_placement -verbose
@@ -326,7 +400,7 @@ foreach corner {slow fast} {
   lassign [clock_arrival $registers $corner] count mean earliest latest
   set register_mean($corner) $mean
   puts [format "cts: %s insertion delay %.1f ps mean, %.1f to %.1f ps over %d registers" $corner $mean $earliest $latest $count]
-  report_clock_skew -corner $corner
+  report_clock_skew -scenes $corner
 }
 report_macro_clocks $macros
 

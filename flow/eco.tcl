@@ -6,8 +6,10 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/broadcast.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -16,7 +18,7 @@ read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
-set_opt_config -close_reachable 1
+layout_repair_settings
 
 # Repair hold and setup on extracted wires
 # Each round repairs, routes the changed nets again and extracts, and a round that loses is
@@ -26,17 +28,22 @@ set_opt_config -close_reachable 1
 # a flow slack of -2.5 ps).
 set drc_report $out/eco_drc.rpt
 file delete -force $drc_report
-set repair_args [list -hold_margin 5 -setup_margin 10 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER)]]
+# The port budgets count from the register that sits at the mean clock arrival, which the
+# constraints find from the timing at hand, so the routed wires are extracted first. Read
+# without them, the constraints took a register that the wires make 30 to 80 ps early as the
+# reference, and the repair padded every input's hold by that much.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_mode_constraints func
-repair_routed_timing {*}$repair_args
+with_broadcast_held { layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 1 }
+
+# Repair setup on the handshake trunks too, with hold left as it stands
+layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 0 0
 
 # Repair hold in scan shift on the routed wires too
 # Routing moved the scan inputs' hold as much as any other path's: the top's pass-through scan
 # inputs into the slices missed it by 23 ps at the fast corner in sign-off.
 read_mode_constraints shift
-repair_routed_timing {*}$repair_args -skip_design
+layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 0
 read_mode_constraints func
 
 # Count what the router left

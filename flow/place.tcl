@@ -6,7 +6,9 @@ set_thread_count $::env(THREADS)
 
 # Read libraries and the floorplan
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/broadcast.tcl
 read_abstracts
 read_timing_views slow
 read_db $::env(FLOORPLAN_DB)
@@ -30,9 +32,7 @@ set_timing_derate -late 1.05
 set_dont_use $::env(PNR_DONT_USE)
 
 # Repair every path that can meet, also while some cannot
-# Without this the repair judged the whole clock out of reach from the worst port paths,
-# stopped early and left chains of the smallest buffers on long nets.
-set_opt_config -close_reachable 1
+layout_repair_settings
 
 # Place once for scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -42,13 +42,10 @@ set scan_step stitch
 source $::env(FLOW_DIR)/scan.tcl
 
 # Route the pins that reach every slice on M6 and M7
-# Their nets run half the height of the top, along the station strips and over the slices,
-# within about 290 ps. The buffers that repair puts on them keep the layers.
+# The buffers that repair puts on them keep the layers.
 if {$design eq "opstage"} {
-  set broadcast [get_nets -of_objects [get_ports {op_in_valid op_in_ready op_in_operand op_in_format
-    acc_out_valid acc_out_ready el_out_valid el_out_ready acc_in_valid acc_in_ready acc_in_aref* acc_in_bref*
-    acc_in_afree acc_in_bfree acc_in_release}]]
-  set_net_routing -layers M6-M7 $broadcast
+  set broadcast [get_nets -of_objects [get_ports $::broadcast_ports]]
+  layout_route_nets_on M6-M7 $broadcast
   puts "place: [llength $broadcast] handshake and control nets on M6 and M7"
 }
 

@@ -7,8 +7,10 @@ set_thread_count $::env(THREADS)
 
 # Read libraries at the slow and fast corners
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/broadcast.tcl
 read_abstracts
 read_timing_views {slow fast}
 read_db $::env(INPUT_DB)
@@ -21,9 +23,7 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(PNR_DONT_USE)
 
 # Repair every path that can meet, also while some cannot
-# Without this the repair judged the whole clock out of reach from the worst port paths,
-# stopped early and left chains of the smallest buffers on long nets.
-set_opt_config -close_reachable 1
+layout_repair_settings
 
 # Report slack at both corners
 proc report_slack {stage} {
@@ -143,9 +143,9 @@ if {$step eq "global"} {
   # Slew and load keep a fifth of their limits in hand. Hold is repaired in shift too.
   repair_design_with_scan_enables
   repair_timing -setup -setup_margin 20
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
   read_mode_constraints shift
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
   read_mode_constraints func
   detailed_placement
   check_placement -verbose
@@ -213,10 +213,10 @@ if {$step eq "global"} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   foreach corner {slow fast} {
-    report_clock_skew -corner $corner
-    report_clock_latency -corner $corner
-    report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded > $out/final_setup_$corner.rpt
-    report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded > $out/final_hold_$corner.rpt
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded > $out/final_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded > $out/final_hold_$corner.rpt
   }
 
 } else {
