@@ -8,9 +8,15 @@ EQUIV_REF      = $(SYNTH) ref $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove
 # They are tied off in the RTL and carry the stitched chains in the netlist.
 EQUIV_JOB = python3 tools/equiv_job.py --template $(EQUIV_TEMPLATE) --libs $(EQUIV_LIBS) --remove-port scan_out
 
-.PHONY: equiv equiv-slice equiv-top equiv-bad
+.PHONY: equiv equiv-slice equiv-top equiv-top-placed equiv-top-routed equiv-bad equiv-routed-bad
 
 equiv: equiv-slice equiv-top
+
+# The top in two steps: its placed netlist against the RTL, then its routed netlist against the
+# placed one, register by register. Proved in one step against the RTL, the routed top gave no
+# answer in 846 s: the clock tree's copies of clock gates left the 4,777 registers behind them
+# without a partner among the RTL's unnamed array registers, which the placed netlist names.
+equiv-top: equiv-top-placed equiv-top-routed
 
 equiv-slice: EQUIV_TOP = $(SLICE)
 equiv-slice: EQUIV_DIR = $(SLICE_DIR)
@@ -20,13 +26,32 @@ equiv-slice: EQUIV_BOXES =
 equiv-slice: EQUIV_CLOCKS = clk
 equiv-slice: EQUIV_EXTRA =
 
-equiv-top: EQUIV_TOP = $(TOP)
-equiv-top: EQUIV_DIR = $(TOP_DIR)
-equiv-top: EQUIV_NETLIST = $(TOP_DIR)/final.v
-equiv-top: EQUIV_WORK = $(TOP_DIR)/equiv
-equiv-top: EQUIV_BOXES = --blackbox $(SLICE)
-equiv-top: EQUIV_CLOCKS = clk reg_clk
-equiv-top: EQUIV_EXTRA = --several-clocks
+equiv-top-placed: EQUIV_TOP = $(TOP)
+equiv-top-placed: EQUIV_DIR = $(TOP_DIR)
+equiv-top-placed: EQUIV_NETLIST = $(TOP_DIR)/place.v
+equiv-top-placed: EQUIV_WORK = $(TOP_DIR)/equiv
+equiv-top-placed: EQUIV_BOXES = --blackbox $(SLICE)
+equiv-top-placed: EQUIV_CLOCKS = clk reg_clk
+equiv-top-placed: EQUIV_EXTRA = --several-clocks
+
+# The routed top against the placed one; the placed step writes the box declarations
+equiv-top-routed: equiv-top-placed
+equiv-top-routed: EQUIV_TOP = $(TOP)
+equiv-top-routed: EQUIV_DIR = $(TOP_DIR)
+equiv-top-routed: EQUIV_NETLIST = $(TOP_DIR)/final.v
+equiv-top-routed: EQUIV_WORK = $(TOP_DIR)/equiv_routed
+equiv-top-routed: EQUIV_CLOCKS = clk reg_clk
+equiv-top-routed: EQUIV_EXTRA = --several-clocks --golden-netlist $(TOP_DIR)/place.v --boxes $(TOP_DIR)/equiv/in/ref.v.boxes
+
+# A bad routed top, with one gate changed, which must come out not equivalent to the placed one
+equiv-routed-bad: equiv-top-placed
+equiv-routed-bad: EQUIV_TOP = $(TOP)
+equiv-routed-bad: EQUIV_DIR = $(TOP_DIR)
+equiv-routed-bad: EQUIV_NETLIST = $(TOP_DIR)/final.v
+equiv-routed-bad: EQUIV_WORK = $(TOP_DIR)/equiv_routed_bad
+equiv-routed-bad: EQUIV_CLOCKS = clk reg_clk
+equiv-routed-bad: EQUIV_EXTRA = --several-clocks --golden-netlist $(TOP_DIR)/place.v --boxes $(TOP_DIR)/equiv/in/ref.v.boxes \
+  --mutate AND2x2_ASAP7_75t_R:OR2x2_ASAP7_75t_R
 
 # A bad slice, with one gate changed, which must come out not equivalent
 equiv-bad: EQUIV_TOP = $(SLICE)
@@ -69,8 +94,36 @@ define equiv_run
 	  $(EQUIV_EXPECT)
 endef
 
-equiv-slice equiv-top: EQUIV_EXPECT = test $$status -eq 0
-equiv-bad: EQUIV_EXPECT = test $$status -eq 1 && echo "equiv: the bad slice failed as it must" || { echo "equiv: the bad slice was not found not equivalent"; exit 1; }
+# Run the routed top against the placed one
+define equiv_netlists_run
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_NETLIST) is missing"; exit 1; }
+	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
+	@python3 tools/equiv_job.py --template tools/equiv_netlists.yaml --libs $(EQUIV_LIBS) --remove-port scan_out \
+	  --top $(EQUIV_TOP) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --clocks $(EQUIV_CLOCKS) $(EQUIV_EXTRA) \
+	  || { echo "equiv: $(EQUIV_TOP) FAILED, no job"; exit 1; }
+	@echo "equiv: $(EQUIV_TOP) $(EQUIV_NETLIST) against $(TOP_DIR)/place.v, register by register"
+	@work=$$(readlink -f $(EQUIV_WORK)); start=$$(date +%s); \
+	  ( cd $$work && $(EQUIV) $(EQUIV_OPTS) job.yaml > run.log 2>&1 ); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep -E "\] (Found difference|diagnosis|Verdict)" $$work/run.log | sed 's/^.*\] \[eqcheck\] /  /'; \
+	  case $$status in \
+	    0) echo "equiv: $(EQUIV_TOP) routed EQUIVALENT to placed in $$seconds s" ;; \
+	    1) echo "equiv: $(EQUIV_TOP) routed FAILED, not equivalent, in $$seconds s" ;; \
+	    *) echo "equiv: $(EQUIV_TOP) routed FAILED, exit $$status in $$seconds s"; tail -5 $$work/run.log ;; \
+	  esac; \
+	  echo $$status > $$work/status; \
+	  $(EQUIV_EXPECT)
+endef
 
-equiv-slice equiv-top equiv-bad:
+equiv-slice equiv-top-placed equiv-top-routed: EQUIV_EXPECT = test $$status -eq 0
+equiv-bad: EQUIV_EXPECT = test $$status -eq 1 && echo "equiv: the bad slice failed as it must" || { echo "equiv: the bad slice was not found not equivalent"; exit 1; }
+# The changed gate comes out as a difference at a register's data, given as exit 1 or, where the
+# checker cannot also pair the registers that it reaches, exit 2 naming the difference
+equiv-routed-bad: EQUIV_EXPECT = { test $$status -eq 1 || { test $$status -eq 2 && grep -q "differs" $$work/run.log; }; } \
+  && echo "equiv: the bad routed top failed as it must" || { echo "equiv: the bad routed top was not found different"; exit 1; }
+
+equiv-slice equiv-top-placed equiv-bad:
 	$(equiv_run)
+
+equiv-top-routed equiv-routed-bad:
+	$(equiv_netlists_run)

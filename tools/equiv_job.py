@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--hints")
     parser.add_argument("--several-clocks", action="store_true")
     parser.add_argument("--mutate")
+    parser.add_argument("--golden-netlist", help="a netlist as the golden, in place of the reference from the RTL")
+    parser.add_argument("--boxes", help="the box declarations, when the golden is a netlist")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -68,6 +70,14 @@ def main():
     if args.mutate:
         text = mutate(text, args.mutate)
     (inputs / "net.v").write_text(text)
+
+    # a netlist as the golden, with the same ports removed, and the reference's box declarations
+    golden = "in/ref.v"
+    if args.golden_netlist:
+        golden_text = strip_ports(Path(args.golden_netlist).read_text(), args.top, args.remove_port)
+        (inputs / "golden.v").write_text(golden_text)
+        shutil.copyfile(args.boxes, inputs / "ref.v.boxes")
+        golden = "in/golden.v"
 
     # copy the synthesis stages, which must lie below the working folder
     hints = []
@@ -85,7 +95,7 @@ def main():
 
     lines += [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
