@@ -50,7 +50,7 @@ ci-early-top:
 
 # Equivalence of the last netlist against the RTL
 ci-equiv:
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv equiv-routed-bad
 
 # Scan shift, reset and MBIST simulations of the routed netlists, and each check failing on a bad copy
 ci-netlist-sim:
