@@ -156,6 +156,42 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - V4 spacing, 10 markers in a fifth of the die
      - 85.3% (35.0% outside the slices)
+   * - top-repair-study
+     - top
+     - routed trial builds
+     - -104.0 (flow)
+     - -4,939 (flow)
+     - +10.3 (fast, flow)
+     - 0
+     - not run
+     - 84.5% (31.4% outside the slices)
+   * - slice-signoff-5
+     - slice
+     - sign-off (PASS)
+     - +41.8
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0
+     - 65.3%
+   * - flat-timing-2
+     - both, flat
+     - flat timing, routed
+     - -132.6
+     - -42,239 (3,094 ends)
+     - +10.0 (fast)
+     - 0
+     - not run
+     - 84.5% (31.4% outside the slices)
+   * - top-signoff-2
+     - top
+     - grouped sign-off runs (open)
+     - -121.7
+     - -7,111 (313 ends)
+     - met in every mode
+     - 0
+     - 0 beyond a stock block's classes (495 of 2,475 windows)
+     - 84.5% (31.4% outside the slices)
 
 Records
 -------
@@ -177,3 +213,8 @@ Records
    top-signoff-first
    landing-trial-3
    landing-trial-4
+   top-repair-study
+   slice-signoff-5
+   top-signoff-2
+   flat-timing-2
+   landing-trial-5

@@ -61,6 +61,13 @@ Trials
    * - b2, scale nets
      - the scale broadcast's 130 register-stage nets routed on M6 and M7 as well
      - -319.7 ps, hold -58.0 ps (SS). Not kept; the cause was not looked into
+   * - b2, no gate copies
+     - the committed flow without the tree builder's copies of clock gates, tried because the
+       one-step equivalence proof of the routed top against the RTL gave no answer (4,777
+       registers behind copies without a partner, exit 2 after 846 s)
+     - -142.1 ps, TNS -99.5 ns, hold -73.9 ps (SS) and -41.1 ps (FF) on the handshake pins'
+       loads next to the pins. Not kept: the proof is made in two steps instead (RTL to placed
+       top, placed to routed top register by register)
 
 Causes found
 ------------
