@@ -52,10 +52,13 @@ The report lines are in ``signoff/reports/opstage.txt``.
    * - clocks, sdc, constrained, exceptions
      - error in the timing group: the functional audit session at SS had not finished after
        60 minutes, with the machine shared by four other runs
-     - RERUN_AUDIT
+     - Run again alone; see the note below
    * - routing
-     - ROUTING_RESULT
-     - ROUTING_NOTE
+     - fail by its markers (the run alone had finished three of its four strips when this
+       record was written): 5,560 markers, 5,519 of them end-of-line keep-out
+     - Where a top wire ends at the inner end of a slice pin (M4 on the west edge, the M5 scan
+       pins on the north edge), its end-of-line keep-out meets the slice abstract's obstruction
+       beyond the pin: 160 such markers at each slice's north edge, and 4,198 at the west pins
 
 The setup misses are the pin paths of the handshake and control pins that reach every slice,
 whose nets run up to 450 um, and the scale broadcast's north stage; run top-repair-study gives
@@ -63,4 +66,11 @@ the breakdown. The worst drop, 27.2 mV at slice 2's supply pins, lies at the end
 from the bumps (43.2 um apart for each net) through the M9 and M8 straps (1.6 um wide, 21.6 um
 apart) and the M7 straps (0.544 um at an 8.64 um pitch) to the slices' M6 pins, which carries
 884 mW; no grid change was tried in this round.
+
+The clock, constraint and exception checks ended in errors in the timing group: their
+functional audit session at SS had not finished after the command's 60 minutes, while the machine
+also ran the drc group, the layout group and flat timing. They were started again alone, with 3
+cores, beside the routing check and a landing trial; their result is in
+``signoff/reports/opstage.txt`` if they ended before this round stopped, and is otherwise not
+counted as passed.
 
