@@ -88,8 +88,9 @@ script made things worse (-432 ps), because the first load of several pins is a 
 near the pin that fans out again to every slice, and was taken out.
 
 The repair stopped early in the first runs (the whole clock was judged out of reach from the
-port paths) and left chains of the smallest buffers on long nets, up to 2 ps a micron. With
-``set_opt_config -close_reachable 1`` it repairs what can meet.
+port paths) and left chains of the smallest buffers on long nets, up to 2 ps a micron. Set to
+repair every path that can meet also while some cannot (``layout_repair_settings``), it repairs
+what can meet.
 
 The top's register tree came out between 650 and 880 ps at the slow corner from one placement
 to the next. Every path that starts or ends at a pin loses about a tenth of that latency to the
