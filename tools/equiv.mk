@@ -62,22 +62,10 @@ equiv-bad: EQUIV_BOXES =
 equiv-bad: EQUIV_CLOCKS = clk
 equiv-bad: EQUIV_EXTRA = --mutate AND2x2_ASAP7_75t_R:OR2x2_ASAP7_75t_R
 
-# Run one level
+# Run the checker on the job in the working folder and judge its exit
 # The checker refuses paths through symbolic links and inputs in its working folder, so it
 # runs in the resolved folder with every input one folder below.
-define equiv_run
-	@test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_NETLIST) is missing"; exit 1; }
-	@test -d $(EQUIV_DIR)/synth.stages || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_DIR)/synth.stages is missing (rerun synthesis)"; exit 1; }
-	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
-	@echo "equiv: $(EQUIV_TOP) reference from the RTL"
-	@$(EQUIV_REF) --top $(EQUIV_TOP) $(EQUIV_BOXES) --findings $(EQUIV_WORK)/in/ref.findings \
-	  -o $(EQUIV_WORK)/in/ref.v $(RTL) > $(EQUIV_WORK)/ref.log 2>&1 || { tail -5 $(EQUIV_WORK)/ref.log; echo "equiv: $(EQUIV_TOP) FAILED, no reference"; exit 1; }
-	@# Give the synthesis stages as hints, without which the slice had no answer after 500 s
-	@$(EQUIV_JOB) --top $(EQUIV_TOP) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
-	  --clocks $(EQUIV_CLOCKS) --hints $(EQUIV_DIR)/synth.stages $(EQUIV_EXTRA) || { echo "equiv: $(EQUIV_TOP) FAILED, no job"; exit 1; }
-	@if [ -n "$(filter --several-clocks,$(EQUIV_EXTRA))" ]; then \
-	  echo "equiv: $(EQUIV_TOP) has the clocks $(EQUIV_CLOCKS), so the control rule is off and glitches and clock crossings are not checked here" | tee $(EQUIV_WORK)/unchecked.txt; fi
-	@echo "equiv: $(EQUIV_TOP) $(EQUIV_NETLIST) against the RTL"
+define equiv_check
 	@work=$$(readlink -f $(EQUIV_WORK)); start=$$(date +%s); \
 	  ( cd $$work && $(EQUIV) $(EQUIV_OPTS) job.yaml > run.log 2>&1 ); status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
@@ -94,6 +82,23 @@ define equiv_run
 	  $(EQUIV_EXPECT)
 endef
 
+# Run one level against the RTL
+define equiv_run
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_NETLIST) is missing"; exit 1; }
+	@test -d $(EQUIV_DIR)/synth.stages || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_DIR)/synth.stages is missing (rerun synthesis)"; exit 1; }
+	@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
+	@echo "equiv: $(EQUIV_TOP) reference from the RTL"
+	@$(EQUIV_REF) --top $(EQUIV_TOP) $(EQUIV_BOXES) --findings $(EQUIV_WORK)/in/ref.findings \
+	  -o $(EQUIV_WORK)/in/ref.v $(RTL) > $(EQUIV_WORK)/ref.log 2>&1 || { tail -5 $(EQUIV_WORK)/ref.log; echo "equiv: $(EQUIV_TOP) FAILED, no reference"; exit 1; }
+	@# Give the synthesis stages as hints, without which the slice had no answer after 500 s
+	@$(EQUIV_JOB) --top $(EQUIV_TOP) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
+	  --clocks $(EQUIV_CLOCKS) --hints $(EQUIV_DIR)/synth.stages $(EQUIV_EXTRA) || { echo "equiv: $(EQUIV_TOP) FAILED, no job"; exit 1; }
+	@if [ -n "$(filter --several-clocks,$(EQUIV_EXTRA))" ]; then \
+	  echo "equiv: $(EQUIV_TOP) has the clocks $(EQUIV_CLOCKS), so the control rule is off and glitches and clock crossings are not checked here" | tee $(EQUIV_WORK)/unchecked.txt; fi
+	@echo "equiv: $(EQUIV_TOP) $(EQUIV_NETLIST) against the RTL"
+	$(equiv_check)
+endef
+
 # Run the routed top against the placed one
 define equiv_netlists_run
 	@test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_TOP) FAILED, $(EQUIV_NETLIST) is missing"; exit 1; }
@@ -102,17 +107,7 @@ define equiv_netlists_run
 	  --top $(EQUIV_TOP) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) --clocks $(EQUIV_CLOCKS) $(EQUIV_EXTRA) \
 	  || { echo "equiv: $(EQUIV_TOP) FAILED, no job"; exit 1; }
 	@echo "equiv: $(EQUIV_TOP) $(EQUIV_NETLIST) against $(TOP_DIR)/place.v, register by register"
-	@work=$$(readlink -f $(EQUIV_WORK)); start=$$(date +%s); \
-	  ( cd $$work && $(EQUIV) $(EQUIV_OPTS) job.yaml > run.log 2>&1 ); status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  grep -E "\] (Found difference|diagnosis|Verdict)" $$work/run.log | sed 's/^.*\] \[eqcheck\] /  /'; \
-	  case $$status in \
-	    0) echo "equiv: $(EQUIV_TOP) routed EQUIVALENT to placed in $$seconds s" ;; \
-	    1) echo "equiv: $(EQUIV_TOP) routed FAILED, not equivalent, in $$seconds s" ;; \
-	    *) echo "equiv: $(EQUIV_TOP) routed FAILED, exit $$status in $$seconds s"; tail -5 $$work/run.log ;; \
-	  esac; \
-	  echo $$status > $$work/status; \
-	  $(EQUIV_EXPECT)
+	$(equiv_check)
 endef
 
 equiv-slice equiv-top-placed equiv-top-routed: EQUIV_EXPECT = test $$status -eq 0
