@@ -35,23 +35,17 @@ equiv-top-placed: EQUIV_CLOCKS = clk reg_clk
 equiv-top-placed: EQUIV_EXTRA = --several-clocks
 
 # The routed top against the placed one; the placed step writes the box declarations
-equiv-top-routed: equiv-top-placed
-equiv-top-routed: EQUIV_TOP = $(TOP)
-equiv-top-routed: EQUIV_DIR = $(TOP_DIR)
-equiv-top-routed: EQUIV_NETLIST = $(TOP_DIR)/final.v
+# equiv-routed-bad changes one gate of the routed top, which must then come out different.
+EQUIV_AGAINST_PLACED = --several-clocks --golden-netlist $(TOP_DIR)/place.v --boxes $(TOP_DIR)/equiv/in/ref.v.boxes
+equiv-top-routed equiv-routed-bad: equiv-top-placed
+equiv-top-routed equiv-routed-bad: EQUIV_TOP = $(TOP)
+equiv-top-routed equiv-routed-bad: EQUIV_DIR = $(TOP_DIR)
+equiv-top-routed equiv-routed-bad: EQUIV_NETLIST = $(TOP_DIR)/final.v
+equiv-top-routed equiv-routed-bad: EQUIV_CLOCKS = clk reg_clk
 equiv-top-routed: EQUIV_WORK = $(TOP_DIR)/equiv_routed
-equiv-top-routed: EQUIV_CLOCKS = clk reg_clk
-equiv-top-routed: EQUIV_EXTRA = --several-clocks --golden-netlist $(TOP_DIR)/place.v --boxes $(TOP_DIR)/equiv/in/ref.v.boxes
-
-# A bad routed top, with one gate changed, which must come out not equivalent to the placed one
-equiv-routed-bad: equiv-top-placed
-equiv-routed-bad: EQUIV_TOP = $(TOP)
-equiv-routed-bad: EQUIV_DIR = $(TOP_DIR)
-equiv-routed-bad: EQUIV_NETLIST = $(TOP_DIR)/final.v
+equiv-top-routed: EQUIV_EXTRA = $(EQUIV_AGAINST_PLACED)
 equiv-routed-bad: EQUIV_WORK = $(TOP_DIR)/equiv_routed_bad
-equiv-routed-bad: EQUIV_CLOCKS = clk reg_clk
-equiv-routed-bad: EQUIV_EXTRA = --several-clocks --golden-netlist $(TOP_DIR)/place.v --boxes $(TOP_DIR)/equiv/in/ref.v.boxes \
-  --mutate AND2x2_ASAP7_75t_R:OR2x2_ASAP7_75t_R
+equiv-routed-bad: EQUIV_EXTRA = $(EQUIV_AGAINST_PLACED) --mutate AND2x2_ASAP7_75t_R:OR2x2_ASAP7_75t_R
 
 # A bad slice, with one gate changed, which must come out not equivalent
 equiv-bad: EQUIV_TOP = $(SLICE)
