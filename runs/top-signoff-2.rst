@@ -54,11 +54,13 @@ The report lines are in ``signoff/reports/opstage.txt``.
        60 minutes, with the machine shared by four other runs
      - Run again alone; see the note below
    * - routing
-     - fail by its markers (the run alone had finished three of its four strips when this
-       record was written): 5,560 markers, 5,519 of them end-of-line keep-out
+     - fail by its markers: its first pass over five strips of the die gave 12,153 markers,
+       12,055 of them end-of-line keep-out (the run alone had not ended its second pass when
+       this record was written)
      - Where a top wire ends at the inner end of a slice pin (M4 on the west edge, the M5 scan
        pins on the north edge), its end-of-line keep-out meets the slice abstract's obstruction
-       beyond the pin: 160 such markers at each slice's north edge, and 4,198 at the west pins
+       beyond the pin: 160 such markers at each slice's north edge, 4,198 in the strip of the
+       west pins and 6,521 in that of the east pins
 
 The setup misses are the pin paths of the handshake and control pins that reach every slice,
 whose nets run up to 450 um, and the scale broadcast's north stage; run top-repair-study gives
