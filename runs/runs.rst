@@ -218,3 +218,4 @@ Records
    top-signoff-2
    flat-timing-2
    landing-trial-5
+   landing-trial-6
