@@ -72,7 +72,9 @@ apart) and the M7 straps (0.544 um at an 8.64 um pitch) to the slices' M6 pins, 
 The clock, constraint and exception checks ended in errors in the timing group: their
 functional audit session at SS had not finished after the command's 60 minutes, while the machine
 also ran the drc group, the layout group and flat timing. They were started again alone, with 3
-cores, beside the routing check and a landing trial; their result is in
-``signoff/reports/opstage.txt`` if they ended before this round stopped, and is otherwise not
-counted as passed.
+cores, beside the routing check and a landing trial: the functional audit session at SS then
+ended in 60 minutes (00:02 to 01:02), and the mbist and shift sessions had not ended when this
+round stopped. The four checks have no result on this layout and are not counted as passed. The
+routing check, run alone, went on to further passes over the die with other strip widths after
+the first, and had not ended either; its first pass is the result above.
 
