@@ -183,6 +183,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - not run
      - 84.5% (31.4% outside the slices)
+   * - landing-trial-6
+     - both
+     - ``make ci`` at 933198c (pass, 11 of 11)
+     - -104.0 (top, flow)
+     - -4,939 (top, flow)
+     - +10.3 (top, fast, flow)
+     - 0
+     - not run
+     - same DEFs as top-signoff-2
    * - top-signoff-2
      - top
      - grouped sign-off runs (open)
