@@ -52,6 +52,7 @@ foreach kind {min max} {
 if {$corner eq "slow"} {
   # Keep the shapes near the edges unbloated, so that the top's router sees where it can reach the pins
   # A fully blocked layer made every top wire that dropped onto a north pin short to the slice.
-  layout_write_abstract $out/$design.lef
+  # scripts/abstract_pins.py then joins each pin with the wire of its own net that runs on along it.
+  layout_write_abstract $out/${design}_routed.lef
 }
 puts "abstract: $corner view written"

@@ -88,7 +88,7 @@ endef
 $(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),))
 $(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS)))
 
-.PHONY: gds-slice gds-top views-slice backend-slice backend-top
+.PHONY: gds-slice gds-top views-slice backend-slice backend-top abstract-pins-bad
 gds-slice:     $(SLICE_DIR)/final.gds
 gds-top:       $(TOP_DIR)/final.gds
 views-slice:   $(SLICE_DIR)/$(SLICE).lef $(SLICE_VIEWS)
@@ -118,12 +118,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/$
 VIEWS_ENV = $(SLICE_PNR_ENV) ROUTED_DB=$(SLICE_DIR)/final.odb SPEF=$(SLICE_DIR)/final.spef SIGNOFF_MODE=view
 
 $(SLICE_DIR)/views.sum: $(SLICE_DIR)/final.odb FORCE
-	$(call stamp,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDC) flow/abstract.tcl $(LAYOUT_LIBRARY_SCRIPTS),$(VIEWS_ENV))
+	$(call stamp,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDC) flow/abstract.tcl scripts/abstract_pins.py $(LAYOUT_LIBRARY_SCRIPTS),$(VIEWS_ENV))
 
 $(SLICE_DIR)/$(SLICE)_slow.lib $(SLICE_DIR)/$(SLICE)_slow.latency $(SLICE_DIR)/$(SLICE).lef &: $(SLICE_DIR)/views.sum $(SLICE_DIR)/final.odb
 	@$(VIEWS_ENV) CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(@D)/abstract_slow.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_slow.log; exit 1; }
 	@grep -E "^abstract:" $(@D)/abstract_slow.log
+	@$(PYTHON_EXE) scripts/abstract_pins.py $(@D)/$(SLICE)_routed.lef $(@D)/$(SLICE).lef
 
 $(SLICE_DIR)/$(SLICE)_typical.lib $(SLICE_DIR)/$(SLICE)_typical.latency &: $(SLICE_DIR)/views.sum $(SLICE_DIR)/final.odb
 	@$(VIEWS_ENV) CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
@@ -134,3 +135,19 @@ $(SLICE_DIR)/$(SLICE)_fast.lib $(SLICE_DIR)/$(SLICE)_fast.latency &: $(SLICE_DIR
 	@$(VIEWS_ENV) CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(@D)/abstract_fast.log flow/abstract.tcl > /dev/null || { tail -5 $(@D)/abstract_fast.log; exit 1; }
 	@grep -E "^abstract:" $(@D)/abstract_fast.log
+
+# Show the abstract's pin joining failing on a bad abstract
+# The case overlaps one pin with a wire across its track, a short, which must stop the script,
+# while the wire that runs on along the other pin's track would be joined.
+ABSTRACT_PINS_BAD = tests/cases/abstract_pins_bad
+
+abstract-pins-bad:
+	@echo "abstract_pins on $(ABSTRACT_PINS_BAD)/block.lef, which must fail"
+	@mkdir -p $(BUILD)/abstract_pins_bad
+	@$(PYTHON_EXE) scripts/abstract_pins.py $(ABSTRACT_PINS_BAD)/block.lef $(BUILD)/abstract_pins_bad/block.lef \
+	  > $(BUILD)/abstract_pins_bad/run.log 2>&1; \
+	  status=$$?; cat $(BUILD)/abstract_pins_bad/run.log; \
+	  test $$status -eq 1 || { echo "abstract_pins did not fail"; exit 1; }
+	@grep -q "pin b_in: obstruction .* on M4 overlaps it off its track" $(BUILD)/abstract_pins_bad/run.log || \
+	  { echo "abstract_pins failed for another reason"; exit 1; }
+	@echo "abstract_pins failed on the bad abstract as expected"

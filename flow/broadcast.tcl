@@ -48,3 +48,56 @@ proc with_broadcast_held {script} {
     unset_dont_touch $nets
   }
 }
+
+# Take out the hold cells that setup repair put on the trunks
+# Setup repair keeps hold where its moves speed up a trunk, with delay cells on the trunk
+# itself, which slow the far slices as well: after the global-route repair the trunks held 96
+# of them, and acc_in_bref[1] then missed setup at slice 0's part by 131 ps. Taken out, they
+# leave the hold repair that follows, with the trunks held, to pad the near parts behind the
+# gates that the trunks feed. Hold cells are the ones whose names begin with "hold".
+proc drop_trunk_hold_cells {} {
+  if {[llength [get_ports -quiet [lindex $::broadcast_ports 0]]] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [broadcast_nets] {
+    set driver [[$block findNet [get_full_name $net]] getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      lappend names [[$driver getInst] getName]
+    }
+  }
+  puts "broadcast: [llength $names] hold cells taken off the trunks"
+  if {[llength $names] > 0} {
+    # remove_buffers with no names takes out every buffer, so it is called only with some
+    remove_buffers {*}$names
+  }
+}
+
+# Give each part that hangs straight on a trunk and misses hold a delay cell of its own
+# Hold repair cannot pad a load on a held trunk net: with the setup repair's hold cells taken
+# off, the registers of the parts nearest the pins that hang straight on a trunk missed hold by
+# up to 66 ps. Each such load pin (one that is no buffer or inverter of the trunk) that misses
+# the margin gets the smallest delay cell in front of it, on a net of its own that hold repair
+# may then pad. Returns the number of cells put in.
+proc pad_trunk_leaves {margin cell} {
+  if {[llength [get_ports -quiet [lindex $::broadcast_ports 0]]] == 0} {
+    return 0
+  }
+  set count 0
+  foreach net [broadcast_nets] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $margin} {
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_full_name $pin] -buffer_name hold_leaf
+      incr count
+    }
+  }
+  puts "broadcast: $count loads on the trunks padded with $cell"
+  return $count
+}

@@ -184,6 +184,12 @@ if {[llength $blocks] > 0} {
   }
   puts [format "cts: %d tree nodes, registers at %.1f ps mean" [llength $nodes] $registers_at]
 
+  # Middle of a block's clock pin on its outer edge, in database units
+  proc clock_pin_point {inst} {
+    set pin_box [[$inst findITerm clk] getBBox]
+    return [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
+  }
+
   # Hang a block on a node of the tree
   # The node is the one whose estimate comes nearest to the goal. A buffer beside the node
   # starts a chain of LVT repeaters at most 60 um apart, up from the node and then across,
@@ -193,9 +199,7 @@ if {[llength $blocks] > 0} {
   # chain's length.
   proc hang_block {inst index goal per_um nodes} {
     set dbu $::dbu
-    set pin_box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [$pin_box yMax]
+    lassign [clock_pin_point $inst] pin_x pin_y
     set best {}
     foreach node $nodes {
       lassign $node net arrival x y
@@ -284,8 +288,7 @@ if {[llength $blocks] > 0} {
   set taps {}
   dict for {index hang} $hangs {
     lassign $hang inst - buffer
-    set pin_box [[$inst findITerm clk] getBBox]
-    lappend taps [list $inst $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
+    lappend taps [list $inst $buffer {*}[clock_pin_point $inst]]
   }
 
   # Delay each block by buffers ahead of the one at its pin until it meets the registers
@@ -377,6 +380,7 @@ report_macro_clocks $macros
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin 10
+drop_trunk_hold_cells
 repair_hold 10
 
 # Repair hold in scan shift too

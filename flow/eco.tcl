@@ -34,16 +34,22 @@ file delete -force $drc_report
 # reference, and the repair padded every input's hold by that much.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_mode_constraints func
-with_broadcast_held { layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 1 }
+
+# One round of routed repair: 10 ps of setup and 5 ps of hold to aim at, design rules and
+# hold repaired where asked
+proc routed_repair {design_rules hold} {
+  layout_routed_repair 10 5 $::env(RCX_RULES) $::drc_report $::env(TOP_LAYER) $design_rules $hold
+}
+with_broadcast_held { routed_repair 1 1 }
 
 # Repair setup on the handshake trunks too, with hold left as it stands
-layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 0 0
+routed_repair 0 0
 
 # Repair hold in scan shift on the routed wires too
 # Routing moved the scan inputs' hold as much as any other path's: the top's pass-through scan
 # inputs into the slices missed it by 23 ps at the fast corner in sign-off.
 read_mode_constraints shift
-layout_routed_repair 10 5 $::env(RCX_RULES) $drc_report $::env(TOP_LAYER) 0
+routed_repair 0 1
 read_mode_constraints func
 
 # Count what the router left

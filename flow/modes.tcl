@@ -68,6 +68,9 @@ proc repair_hold {margin} {
   unset_dont_use $delay_cells
   if {$::constraint_mode eq "func"} {
     with_broadcast_held { repair_timing -hold -hold_margin $margin -max_buffer_percent 60 }
+    if {[pad_trunk_leaves $margin HB1xp67_ASAP7_75t_R] > 0} {
+      with_broadcast_held { repair_timing -hold -hold_margin $margin -max_buffer_percent 60 }
+    }
   } else {
     repair_timing -hold -hold_margin $margin -max_buffer_percent 60
   }

@@ -34,6 +34,40 @@ proc report_slack {stage} {
   }
 }
 
+# Obstruct a layer over a strip along a slice edge, less the spans of that layer's pins in it
+# along is the strip's long axis (x or y); pins are {layer xmin ymin xmax ymax} in database units.
+proc obstruct_strip {block layer x0 y0 x1 y1 along pins keep} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set axis [expr {$along eq "x" ? 0 : 1}]
+  set cuts {}
+  foreach pin $pins {
+    lassign $pin pin_layer px0 py0 px1 py1
+    if {$pin_layer ne $layer || $px1 <= $x0 || $px0 >= $x1 || $py1 <= $y0 || $py0 >= $y1} {
+      continue
+    }
+    set low  [expr {$axis == 0 ? $px0 : $py0}]
+    set high [expr {$axis == 0 ? $px1 : $py1}]
+    lappend cuts [list [expr {$low - $keep}] [expr {$high + $keep}]]
+  }
+  set start [expr {$axis == 0 ? $x0 : $y0}]
+  set end   [expr {$axis == 0 ? $x1 : $y1}]
+  set count 0
+  foreach span [concat [lsort -integer -index 0 $cuts] [list [list $end $end]]] {
+    lassign $span low high
+    set stop [expr {min($low, $end)}]
+    if {$stop > $start} {
+      if {$axis == 0} {
+        odb::dbObstruction_create $block $tech_layer $start $y0 $stop $y1
+      } else {
+        odb::dbObstruction_create $block $tech_layer $x0 $start $x1 $stop
+      }
+      incr count
+    }
+    set start [expr {max($start, $high)}]
+  }
+  return $count
+}
+
 set block [ord::get_db_block]
 
 if {$step eq "global"} {
@@ -48,35 +82,71 @@ if {$step eq "global"} {
   # top therefore has no metal of the layers next to a pin's layer over the slice's pin strips,
   # so that it meets each pin from outside the slice on the pin's own layer, and the slice
   # keeps its own vias 0.1 um inside its west and east edges. Its north and south strips stay
-  # open, because the macros' and the bottom row's M4 pins lie there.
+  # open, because the macros' and the bottom row's M4 pins lie there. The slice abstract's pins
+  # take in the wire of their own net that runs on along them (scripts/abstract_pins.py), up to
+  # 2 um deep, where the abstract's detail ends, so the top's strips are 2 um deep.
+  # A strip leaves out the span of each pin of its own layer that lies in it, with 0.3 um to
+  # spare: at the slice corners the north pins (M5) lie in the west and east strips, and the
+  # west and east pins (M4) near the corners in the north and south strips, and a strip over
+  # them left the router only shorts (73 router violations at 2 um). Supply pins take no part.
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set keep [expr {round(0.3 * $dbu)}]
+  set outlines {}
   if {$design eq "opstage_slice"} {
-    set outlines [list [$block getDieArea]]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    lappend outlines [list [$block getDieArea] $pins]
     set depth 0.1
     set north_south {}
   } else {
     set north_south {M4 M6}
-    set outlines {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "opstage_slice"} {
-        lappend outlines [$inst getBBox]
+      if {[[$inst getMaster] getName] ne "opstage_slice"} {
+        continue
       }
+      if {[$inst getOrient] ne "R0"} {
+        error "route: [$inst getName] is placed [$inst getOrient]; the edge strips take slices in R0"
+      }
+      lassign [$inst getLocation] ox oy
+      set pins {}
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL"} {
+              lappend pins [list [[$box getTechLayer] getName] [expr {[$box xMin] + $ox}] [expr {[$box yMin] + $oy}] \
+                [expr {[$box xMax] + $ox}] [expr {[$box yMax] + $oy}]]
+            }
+          }
+        }
+      }
+      lappend outlines [list [$inst getBBox] $pins]
     }
-    set depth 0.6
+    set depth 2.0
   }
   set strip [expr {round($depth * $dbu)}]
   set obstructions 0
-  foreach box $outlines {
+  foreach outline $outlines {
+    lassign $outline box pins
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
     foreach layer {M3 M5} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 [expr {$x0 + $strip}] $y1
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$x1 - $strip}] $y0 $x1 $y1
-      incr obstructions 2
+      incr obstructions [obstruct_strip $block $layer $x0 $y0 [expr {$x0 + $strip}] $y1 y $pins $keep]
+      incr obstructions [obstruct_strip $block $layer [expr {$x1 - $strip}] $y0 $x1 $y1 y $pins $keep]
     }
     foreach layer $north_south {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 [expr {$y0 + $strip}]
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [expr {$y1 - $strip}] $x1 $y1
-      incr obstructions 2
+      incr obstructions [obstruct_strip $block $layer $x0 $y0 $x1 [expr {$y0 + $strip}] x $pins $keep]
+      incr obstructions [obstruct_strip $block $layer $x0 [expr {$y1 - $strip}] $x1 $y1 x $pins $keep]
     }
   }
   puts "route: $obstructions obstructions of $depth um along the slice edges"
@@ -143,6 +213,7 @@ if {$step eq "global"} {
   # Slew and load keep a fifth of their limits in hand. Hold is repaired in shift too.
   repair_design_with_scan_enables
   repair_timing -setup -setup_margin 20
+  drop_trunk_hold_cells
   repair_hold 10
   read_mode_constraints shift
   repair_hold 10
