@@ -6,7 +6,7 @@ LAYOUT_BAD = tests/cases/check_layout_bad
 CI_STEPS = ci-signoff-slice ci-signoff-top \
   ci-flow-slice ci-early-slice ci-layout-slice \
   ci-flow-top ci-early-top ci-layout-top \
-  ci-equiv ci-netlist-sim check-layout-bad
+  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources abstract-pins-bad
 
 .PHONY: ci $(CI_STEPS) layout-settings check-layout
 
@@ -55,6 +55,10 @@ ci-equiv:
 # Scan shift, reset and MBIST simulations of the routed netlists, and each check failing on a bad copy
 ci-netlist-sim:
 	$(MAKE) --no-print-directory netlist-sim scan-sim-bad xcheck-bad mbist-gate-bad
+
+# The bump feed points against the top's grid, and that check failing on a changed grid
+ci-power-sources:
+	$(MAKE) --no-print-directory power-sources-check power-sources-bad
 
 # Floorplan and scan targets on each placed level
 layout-settings:

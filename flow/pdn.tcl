@@ -28,6 +28,10 @@ if {$design eq "opstage_slice"} {
 
   # Build rails in the stations and straps from M5 to M9
   # M5 and M6 straps stop at the slices, whose own M6 pins are joined from M7.
+  # M8 and M9 carry no signals, so their straps are as dense as the kit allows: 1.7 um wide
+  # (under the 2 um maximum and the 1.805 um width that wants two cuts), 1.0 um apart (the
+  # spacing of wide metal), a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch. The
+  # slices draw about 0.9 W, and with 1.6 um straps every 21.6 um the drop was 3.9% at the bumps.
   # The via pitches between M6 and M7 and between M8 and M9 are widened because the
   # default arrays break the kit's via spacing rules.
   define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -36,8 +40,8 @@ if {$design eq "opstage_slice"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 5.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

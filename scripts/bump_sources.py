@@ -23,7 +23,7 @@ HEADER = """\
 # along the centre line of each M9 strap of its own net under the pad, at points {step:g} um apart, only
 # where the strap exists. A single point per bump would crowd the current into one spot of the thin M9.
 # The array starts at the first VDD/VSS strap pair on M9 (x) and on M8 (y) whose pad lies on the die,
-# so every pad is centred over a strap pair and covers one strap and one M8-M9 crossing of its net.
+# so every pad is centred over a strap pair and covers at least one strap of its net and its M8 crossings.
 """
 
 
