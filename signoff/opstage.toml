@@ -1,6 +1,8 @@
 # Bump feed points for drop analysis come from the grid, in a generated file
 include = ["signoff/opstage.limits.toml", "signoff/opstage.power.toml"]
 design = "designs/opstage.json"
+# The top is about 900,000 cells: its timing audit sessions take about an hour each at the slow corner
+patience = 3
 
 [files]
 synth = "build/opstage/synth.v"
