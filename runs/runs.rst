@@ -201,6 +201,24 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 0 beyond a stock block's classes (495 of 2,475 windows)
      - 84.5% (31.4% outside the slices)
+   * - top-trunk-study
+     - top
+     - routed trial builds
+     - -95.5 (flow)
+     - -5,478 (flow)
+     - +9.4 (fast, flow)
+     - 0
+     - not run
+     - see the record
+   * - landing-trial-7
+     - both
+     - ``make ci`` at 32cc9c2 (pass, 13 of 13)
+     - -95.5 (top, flow)
+     - -5,478 (top, flow)
+     - +9.4 (top, fast, flow)
+     - 0
+     - not run
+     - same DEFs as top-signoff-3
 
 Records
 -------
@@ -228,3 +246,5 @@ Records
    flat-timing-2
    landing-trial-5
    landing-trial-6
+   top-trunk-study
+   landing-trial-7
