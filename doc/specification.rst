@@ -261,6 +261,14 @@ Power is fed from a bump array on M9. The static IR drop limit of 3% of the supp
 the levels, because their drops add: 1% inside a slice and 2% at the top. For IR analysis each
 64 x 256 macro is taken at 3 mW and each 128 x 64 macro at 1.5 mW (estimates).
 
+The bumps stand 43.2 um apart for each net in both directions, in columns of VDD and VSS bumps that
+alternate 21.6 um apart across the width, each a 16 um pad centred over a VDD/VSS strap pair of the
+top's grid. The top's M8 and M9 straps, which carry no signals, are 1.7 um wide and 1.0 um apart,
+a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch; the M7 straps are 0.544 um wide, a pair
+every 8.64 um, and join the slices' M6 supply straps. The slices draw about 0.83 W of the top's
+0.88 W at the activity of the gate-level runs, which is 3.6 W/mm2, and sparser M8 and M9 straps
+(1.6 um every 21.6 um) dropped 3.9% at the top.
+
 Scan and BIST
 -------------
 

@@ -219,6 +219,24 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - not run
      - same DEFs as top-signoff-3
+   * - flat-timing-3
+     - both, flat
+     - flat timing, routed
+     - -122.1
+     - -31,602 (2,141 ends)
+     - +9.4 (fast)
+     - 0
+     - not run
+     - 84.6% (31.8% outside the slices)
+   * - top-signoff-3
+     - top
+     - whole sign-off run (open at the time of writing)
+     - -104.7
+     - -6,408 (329 ends)
+     - met in every mode
+     - 0
+     - 0 beyond a stock block's classes (495 of 2,475 windows)
+     - 84.6% (31.8% outside the slices)
 
 Records
 -------
@@ -248,3 +266,5 @@ Records
    landing-trial-6
    top-trunk-study
    landing-trial-7
+   flat-timing-3
+   top-signoff-3

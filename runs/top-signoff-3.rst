@@ -1,0 +1,75 @@
+top-signoff-3
+=============
+
+The top's whole sign-off run, ``signoff run signoff/opstage.toml --record -j 8``, on the layout
+that the flow of commit 32cc9c2 builds (top DEF ``9b9d6229...``, GDS ``4b5bd3bb...``; the slice's
+DEF ``7afa7564...`` is that of slice-signoff-5), with the tools' time-outs at three times their
+default (``patience = 3``). It started at 02:48 and shared the machine with landing-trial-7,
+flat-timing-3 and the grouped run below. The report lines are in ``signoff/reports/opstage.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Note
+   * - lock, size, design, structure, bench, equiv, coverage, placement, rtl, crossings, grid,
+       lvs, mutants, power, macros, parasitics, electrical, corners
+     - pass
+     -
+   * - gatesim
+     - pass, 24 of 24 runs
+     -
+   * - drc
+     - pass: no marker beyond the classes that stock blocks break, in the deck's 495 sampled
+       windows of 2,475
+     -
+   * - ir
+     - pass: 1.62% on VDD (11.3 mV) and 1.32% on VSS (9.2 mV) against 2%, on 883 mW
+     - The dense M8 and M9 straps of commit 29a3c84; top-signoff-2 read 3.89% and 4.23% on the
+       old grid
+   * - slack
+     - open: setup -104.7 ps at SS in func and mbist (329 of 55,901 ends, -6.41 ns in all); TT,
+       shift and every hold check pass
+     - Worst: ``u_slice7/bist_fail_addr[0]`` to ``local_fail_addr[49]`` (-104.7 ps), then the
+       clock gate enables of slice 0's east part from ``acc_in_valid`` (-97.3 ps)
+   * - routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+     - had not reported when this record was written (the functional and shift audit sessions
+       at SS had ended after 73 and 70 minutes, and the mbist session was running)
+     - see below
+
+The setup misses are those of top-trunk-study: the pin paths of the handshake and control pins
+that reach every slice, which run up to 450 um from the middle of an edge with the 5% derates
+taking about 65 ps of each budget, and one BIST result register that the placer put 480 um from
+the slice pin it captures. The BIST path reads -104.7 ps here and -89.5 ps in the flow's own
+extraction, the handshake paths within 2 ps of the flow's.
+
+Grouped run of the routing and drop checks
+------------------------------------------
+
+Because the whole run had not started its routing check an hour and a half in, the routing and drop
+checks were also run on their own (``--only routing,ir -j 4``, a folder of its own, from 04:24).
+The drop check gave the same figures as the whole run. The routing check ran its passes over the
+die in strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+   * - First, whole die
+     - 44: 27 end-of-line keep-out, 4 spacing and 4 corner on M2, 3 end-of-line keep-out on M4,
+       and single ones on M3 to M5
+   * - Second, strip x 9.9 to 35.6 um (west station strip and the slices' west edges)
+     - 38: 12 end-of-line keep-out on M4, 9 on M2, 4 on M3, 3 end-of-line spacing on M4, and
+       others
+   * - Second, strip x 35.6 to 99.0 um
+     - 6, on M5
+   * - Second, strip x 99.0 to 160.9 um
+     - 1, on M3
+
+None lies at the inner end of a slice pin, where top-signoff-2 found 12,055: the joined abstract
+pins removed that class. The markers that remain lie in the top's own wiring, one or two nets
+each, mostly in the west station strip (x 11 to 15 um); the router's own final check of the same
+wires reported none, and the kit's DRC deck on the merged GDS passed. The check then went on to
+passes with another tile size.
