@@ -33,9 +33,13 @@ flat-timing-3 and the grouped run below. The report lines are in ``signoff/repor
        shift and every hold check pass
      - Worst: ``u_slice7/bist_fail_addr[0]`` to ``local_fail_addr[49]`` (-104.7 ps), then the
        clock gate enables of slice 0's east part from ``acc_in_valid`` (-97.3 ps)
-   * - routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
-     - had not reported when this record was written (the functional and shift audit sessions
-       at SS had ended after 73 and 70 minutes, and the mbist session was running)
+   * - clocks (24 of 24), sdc (30 of 30), constrained (26 of 26), exceptions (3 of 3)
+     - pass
+     - Their first result on a routed top: the audit sessions at SS took 73 (func), 70 (shift)
+       and about 75 minutes (mbist), within the tripled time-outs
+   * - routing, levels, goals, faults, record
+     - had not reported when this record was written: the routing check began its passes over
+       the die at 05:45, three hours into the run
      - see below
 
 The setup misses are those of top-trunk-study: the pin paths of the handshake and control pins
