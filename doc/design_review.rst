@@ -22,9 +22,9 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - The ready pin drives each station part's clock gate directly. Registered copies stop the
        slices, and a buffer sized from the loop latency holds the beats in flight.
      - ``+test=backpressure`` (random and long stalls on both output ports, every beat checked).
-       Slow-corner slack of the ready paths in the first placed top. Routed top (top-signoff-2):
-       the ready pins' paths to the station parts miss setup at the slow corner by up to 121.7 ps,
-       listed open.
+       Slow-corner slack of the ready paths in the first placed top. Routed top (top-signoff-3):
+       the ready pins' paths to the station parts miss setup at the slow corner (``acc_out_ready``
+       -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open.
    * - 2
      - high
      - A, A, B, B with a long tensor-array latency: tile i+2 rewrote Ra while the accumulator tile of
@@ -89,7 +89,7 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - In 12 um station strips the rows beside a slice were too short for tap cells.
      - 16 um strips. The top is about 232 x 894 um.
      - ``signoff run --early`` tap rule on the first placed top, and the placement check of the
-       routed top (top-signoff-2)
+       routed top (top-signoff-3)
    * - 12
      - low
      - A block whose largest value lies in [2^-120, 2^-119) got scale -1 (the NaN code). An all-zero

@@ -42,6 +42,55 @@ flat-timing-3 and the grouped run below. The report lines are in ``signoff/repor
        the die at 05:45, three hours into the run
      - see below
 
+The 329 ends that miss setup in func at SS, by where their paths start (from the run's own
+timing table, ``timing/func/SS/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Ends
+     - Worst (ps)
+   * - ``u_slice7/bist_fail_addr`` (BIST result)
+     - 3
+     - -104.7
+   * - ``acc_in_valid``
+     - 15
+     - -97.3
+   * - ``op_in_valid``
+     - 62
+     - -83.2
+   * - ``reset_middle`` (reset tree register)
+     - 1
+     - -75.0
+   * - ``acc_out_ready``
+     - 29
+     - -71.0
+   * - ``el_out_ready``
+     - 24
+     - -62.0
+   * - ``u_slice6/bist_fail_addr``
+     - 2
+     - -53.6
+   * - ``op_in_format``
+     - 7
+     - -49.8
+   * - BIST status registers (``bist_slice_done``, ``bist_slice_refused``)
+     - 5
+     - -37.3
+   * - ``acc_in_release``, ``acc_in_afree``, ``acc_in_bfree``, ``acc_in_bref``
+     - 10
+     - -34.1
+   * - Station part registers (queue pointers)
+     - 20
+     - -29.7
+   * - ``op_in_data``
+     - 147
+     - -23.6
+   * - ``op_in_operand``
+     - 4
+     - -12.2
+
 The setup misses are those of top-trunk-study: the pin paths of the handshake and control pins
 that reach every slice, which run up to 450 um from the middle of an edge with the 5% derates
 taking about 65 ps of each budget, and one BIST result register that the placer put 480 um from
