@@ -230,7 +230,7 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 84.6% (31.8% outside the slices)
    * - top-signoff-3
      - top
-     - whole sign-off run (open at the time of writing)
+     - whole sign-off run (FAIL: slack open, routing on a stale pending row)
      - -104.7
      - -6,408 (329 ends)
      - met in every mode

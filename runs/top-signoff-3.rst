@@ -4,8 +4,10 @@ top-signoff-3
 The top's whole sign-off run, ``signoff run signoff/opstage.toml --record -j 8``, on the layout
 that the flow of commit 32cc9c2 builds (top DEF ``9b9d6229...``, GDS ``4b5bd3bb...``; the slice's
 DEF ``7afa7564...`` is that of slice-signoff-5), with the tools' time-outs at three times their
-default (``patience = 3``). It started at 02:48 and shared the machine with landing-trial-7,
-flat-timing-3 and the grouped run below. The report lines are in ``signoff/reports/opstage.txt``.
+default (``patience = 3``). It started at 02:48, shared the machine with landing-trial-7,
+flat-timing-3 and the grouped run below, and ended at 07:06 with SIGNOFF FAIL: 27 checks
+passed, slack is open, and routing failed only on its pending row (below). It wrote the top's
+20 figures to ``runs/signoff.csv``. The report lines are in ``signoff/reports/opstage.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +39,18 @@ flat-timing-3 and the grouped run below. The report lines are in ``signoff/repor
      - pass
      - Their first result on a routed top: the audit sessions at SS took 73 (func), 70 (shift)
        and about 75 minutes (mbist), within the tripled time-outs
-   * - routing, levels, goals, faults, record
-     - had not reported when this record was written: the routing check began its passes over
-       the die at 05:45, three hours into the run
-     - The routing check passes in the grouped run below. The pending file that the whole run
-       started with still held a routing row, removed at 06:25 once the grouped run had passed
+   * - routing
+     - fail, only on its pending row: 6 of 7 items passed, and the seventh says that nothing
+       fails under the row ``opstage:routing``
+     - The run read the pending file at its start, when it still held the routing row of
+       top-signoff-2; the grouped run below had shown the check passing and the row was removed
+       at 06:25
+   * - levels (1 of 1), goals (4 of 4)
+     - pass
+     -
+   * - faults, record
+     - not applicable: no fault is listed; the run wrote its 20 figures to ``runs/signoff.csv``
+     -
 
 The 329 ends that miss setup in func at SS, by where their paths start (from the run's own
 timing table, ``timing/func/SS/sta.tsv``):
