@@ -267,7 +267,7 @@ top's grid. The top's M8 and M9 straps, which carry no signals, are 1.7 um wide 
 a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch; the M7 straps are 0.544 um wide, a pair
 every 8.64 um, and join the slices' M6 supply straps. The slices draw about 0.83 W of the top's
 0.88 W at the activity of the gate-level runs, which is 3.6 W/mm2, and sparser M8 and M9 straps
-(1.6 um every 21.6 um) dropped 3.9% at the top.
+(1.6 um every 21.6 um) dropped 3.89% on VDD and 4.23% on VSS at the top.
 
 Scan and BIST
 -------------

@@ -4,8 +4,8 @@ top-trunk-study
 Layout builds of the top, 8 threads each, made while the three misses of top-signoff-2 (the
 router check's markers at the slice pins, the static drop and setup) were taken on. Slack is
 the flow's own at the end of each stage, slow corner unless named, in the functional mode. The
-slice's layout is the same in every row (final DEF 7afa7564...). The last row is the flow of
-commit e3ec75a with the grid of commit 29a3c84, which top-signoff-3 reads.
+slice's layout is the same in every row (final DEF 7afa7564...). The row marked yes is the flow
+of commit e3ec75a with the grid of commit 29a3c84, which top-signoff-3 reads.
 
 .. list-table::
    :header-rows: 1
