@@ -86,3 +86,8 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# Top outline, fixed at RTL freeze: 249.64 x 980.64 um, eight slices with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 244810

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Slice outline, fixed at RTL freeze: 217.62 x 108.81 um from the synthesized cell area at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23680
