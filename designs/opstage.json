@@ -69,14 +69,14 @@
       "+test=latency",
       "+test=aaaa",
       "+test=bbb",
-      "+test=fp4",
+      "+test=formats",
       "+test=backpressure",
+      "+test=holds",
       "+test=refsets",
       "+test=resets",
       "+test=bist",
       "+test=bist +sram_faults=march_faults_a",
-      "+test=bist +sram_faults=march_faults_b",
-      "+test=fpedge"
+      "+test=bist +sram_faults=march_faults_b"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,6 @@ module opstage_tb;
   logic [31:0]   reg_wdata = '0;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
-  logic [511:0]  scan_out;
 
   opstage dut (
     .clk            (clk),
@@ -104,7 +103,7 @@ module opstage_tb;
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        ('0),
-    .scan_out       (scan_out)
+    .scan_out       ()
   );
 
   // cases from the reference model
@@ -149,6 +148,19 @@ module opstage_tb;
   int       reg_low_cycles = 0;
   bit [31:0] random_state = 32'h1234_5678;
 
+  // output receivers, each with a few places and a consumer behind them
+  int         east_places = 4;
+  int         west_places = 4;
+  bit         bad_receiver = 1'b0;
+  int         east_held = 0;
+  int         west_held = 0;
+  bit         east_consume = 1'b1;
+  bit         west_consume = 1'b1;
+  logic [1:0] east_ready_before = 2'b11;
+  logic [1:0] west_ready_before = 2'b11;
+  longint     east_dropped = 0;
+  longint     west_dropped = 0;
+
   // Clocks. Every input changes at a falling edge, and every check runs on a
   // strobe shortly before the rising edge, so both see settled values and
   // neither races the gated clocks of the pin registers.
@@ -191,6 +203,8 @@ module opstage_tb;
   endtask
 
   task automatic finish_bench();
+    if (east_dropped > 0 || west_dropped > 0)
+      $display("[%s] receivers dropped %0d east and %0d west beats", test_name, east_dropped, west_dropped);
     $display("%s: %0d errors, %0d cycles", test_name, errors, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -350,22 +364,46 @@ module opstage_tb;
     $display("[%s] case %s complete at cycle %0d", test_name, case_name, cycle);
   endtask
 
-  // output ready patterns
+  // consumer patterns
   int east_stall = 0;
   int west_stall = 0;
 
-  function automatic bit ready_pattern(inout int stall);
+  function automatic bit consumer_pattern(inout int stall);
     bit [31:0] r = next_random();
     if (stall_mode == 0) return 1'b1;
     if (stall > 0) begin
       stall--;
       return 1'b0;
     end
+    if (stall_mode == 2) begin
+      // long stops alone, so the senders run at full rate between them
+      if (r[31:24] == 0) begin
+        stall = 64 + int'(r[15:8]);
+        return 1'b0;
+      end
+      return 1'b1;
+    end
     if (r[31:25] == 0) begin
       stall = 20 + int'(r[15:8]);
       return 1'b0;
     end
     return r[3:0] < 11;
+  endfunction
+
+  // one-cycle refusals, which a receiver may make at any time
+  function automatic bit refusal_pattern();
+    bit [31:0] r = next_random();
+    return stall_mode == 1 && r[2:0] == 0;
+  endfunction
+
+  // Set ready for the next cycle from the places held and ready in the last two
+  // cycles. Ready acts two cycles late, so a receiver keeps it high only while
+  // it has a place for every beat that it has already let through, and one more.
+  // With +bad_receiver it counts only the beats it holds, and a beat that finds
+  // no place is dropped.
+  function automatic bit has_room(input int held, input int places, input logic [1:0] ready_before);
+    if (bad_receiver) return held < places;
+    return held + int'(ready_before[0]) + int'(ready_before[1]) + 1 <= places;
   endfunction
 
   // Stop the east for 30 cycles once tail_stall_beat beats have left. The aaaa
@@ -375,8 +413,10 @@ module opstage_tb;
   int tail_stall_left = 0;
 
   always @(negedge clk) begin
-    el_out_ready = ready_pattern(east_stall);
-    acc_out_ready = ready_pattern(west_stall);
+    east_consume = consumer_pattern(east_stall);
+    west_consume = consumer_pattern(west_stall);
+    el_out_ready = has_room(east_held, east_places, east_ready_before) && !refusal_pattern();
+    acc_out_ready = has_room(west_held, west_places, west_ready_before) && !refusal_pattern();
     if (east_index == tail_stall_beat) begin
       tail_stall_beat = -1;
       tail_stall_left = 30;
@@ -386,14 +426,6 @@ module opstage_tb;
       el_out_ready = 1'b0;
     end
   end
-
-  // check east beats and their hold
-  logic          east_refused = 1'b0;
-  logic [1285:0] east_last_pins;
-
-  function automatic logic [1285:0] east_pins();
-    return {el_out_valid, el_out_ref, el_out_last, el_out_format, el_out_operand, el_out_scale, el_out_data};
-  endfunction
 
   task automatic compare_east();
     logic [1287:0] want;
@@ -422,31 +454,35 @@ module opstage_tb;
     end
   endtask
 
+  // Take every east beat presented. A beat needs el_out_ready high two cycles
+  // before it, in reset too.
   always @(posedge check_clk) begin
-    if (checking && rst_n) begin
-      if (east_refused && east_pins() !== east_last_pins) fail("refused el_out beat changed or withdrawn");
-      if (el_out_valid && el_out_ready) begin
-        if (east_index >= east_count) begin
-          fail($sformatf("case %s: unexpected east beat %0d", case_name, east_index));
-        end else begin
-          compare_east();
-          if (east_index % 128 == 0 && east_index / 128 < 16) east_first_cycle[east_index / 128] = cycle;
-          if (east_mem[east_index][1283]) east_tiles++;
+    if (el_out_valid === 1'b1) begin
+      if (checking) begin
+        assert (east_ready_before[1] === 1'b1)
+        else fail($sformatf("el_out beat without permission: el_out_ready was low two cycles earlier (case %s east beat %0d)",
+                            case_name, east_index));
+      end
+      if (bad_receiver && east_held >= east_places) begin
+        east_dropped++;
+      end else begin
+        if (checking && east_held >= east_places) fail("east receiver has no place for a beat");
+        east_held++;
+        if (checking && rst_n) begin
+          if (east_index >= east_count) begin
+            fail($sformatf("case %s: unexpected east beat %0d", case_name, east_index));
+          end else begin
+            compare_east();
+            if (east_index % 128 == 0 && east_index / 128 < 16) east_first_cycle[east_index / 128] = cycle;
+            if (east_mem[east_index][1283]) east_tiles++;
+          end
+          east_index++;
         end
-        east_index++;
       end
     end
-    east_refused <= checking && rst_n && el_out_valid && !el_out_ready;
-    east_last_pins <= east_pins();
+    if (east_consume && east_held > 0) east_held--;
+    east_ready_before <= {east_ready_before[0], el_out_ready};
   end
-
-  // check west beats and their hold
-  logic         west_refused = 1'b0;
-  logic [577:0] west_last_pins;
-
-  function automatic logic [577:0] west_pins();
-    return {acc_out_valid, acc_out_last, acc_out_scale, acc_out_data};
-  endfunction
 
   task automatic compare_west();
     logic [583:0] want;
@@ -469,35 +505,70 @@ module opstage_tb;
     end
   endtask
 
+  // take every west beat presented, with the same permission rule
   always @(posedge check_clk) begin
-    if (checking && rst_n) begin
-      if (west_refused && west_pins() !== west_last_pins) fail("refused acc_out beat changed or withdrawn");
-      if (acc_out_valid && acc_out_ready) begin
-        if (west_index >= west_count) begin
-          fail($sformatf("case %s: unexpected west beat %0d", case_name, west_index));
-        end else begin
-          compare_west();
-          if (west_index % 256 == 0 && west_index / 256 < 16) west_first_cycle[west_index / 256] = cycle;
-          if (west_mem[west_index][577]) west_tiles++;
+    if (acc_out_valid === 1'b1) begin
+      if (checking) begin
+        assert (west_ready_before[1] === 1'b1)
+        else fail($sformatf("acc_out beat without permission: acc_out_ready was low two cycles earlier (case %s west beat %0d)",
+                            case_name, west_index));
+      end
+      if (bad_receiver && west_held >= west_places) begin
+        west_dropped++;
+      end else begin
+        if (checking && west_held >= west_places) fail("west receiver has no place for a beat");
+        west_held++;
+        if (checking && rst_n) begin
+          if (west_index >= west_count) begin
+            fail($sformatf("case %s: unexpected west beat %0d", case_name, west_index));
+          end else begin
+            compare_west();
+            if (west_index % 256 == 0 && west_index / 256 < 16) west_first_cycle[west_index / 256] = cycle;
+            if (west_mem[west_index][577]) west_tiles++;
+          end
+          west_index++;
         end
-        west_index++;
       end
     end
-    west_refused <= checking && rst_n && acc_out_valid && !acc_out_ready;
-    west_last_pins <= west_pins();
+    if (west_consume && west_held > 0) west_held--;
+    west_ready_before <= {west_ready_before[0], acc_out_ready};
   end
 
-  // no port takes or offers a transfer in reset
+  // Close every port within ResetEntryCycles rising edges of the rst_n fall,
+  // the interface's bound on entering reset. core_low_cycles counts the edges
+  // since the fall at each strobe.
+  localparam int ResetEntryCycles = 6;
+  int reset_closed_after = 0;
+
+  function automatic bit ports_open();
+    return op_in_ready !== 1'b0 || acc_in_ready !== 1'b0 || el_out_valid !== 1'b0 || acc_out_valid !== 1'b0;
+  endfunction
+
   always @(posedge check_clk) begin
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
-    if (checking && !rst_n && core_low_cycles > 8) begin
-      if (op_in_ready || acc_in_ready || el_out_valid || acc_out_valid) begin
-        fail($sformatf("core in reset: op_in_ready %0d acc_in_ready %0d el_out_valid %0d acc_out_valid %0d",
-                       op_in_ready, acc_in_ready, el_out_valid, acc_out_valid));
+    if (checking && !rst_n) begin
+      if (core_low_cycles == 0) reset_closed_after = 0;
+      if (ports_open()) begin
+        reset_closed_after = int'(core_low_cycles) + 1;
+        if (core_low_cycles >= ResetEntryCycles) begin
+          fail($sformatf("%0d cycles into rst_n: op_in_ready %b acc_in_ready %b el_out_valid %b acc_out_valid %b",
+                         core_low_cycles, op_in_ready, acc_in_ready, el_out_valid, acc_out_valid));
+        end
       end
     end
     if (port_watch_from >= 0 && port_active_cycle < 0 && cycle >= port_watch_from) begin
       if (op_in_ready || acc_in_ready || el_out_valid || acc_out_valid) port_active_cycle = cycle;
+    end
+  end
+
+  // count the cycles in which a sender offers a beat that the unit does not take
+  longint op_refused_cycles = 0;
+  longint acc_refused_cycles = 0;
+
+  always @(posedge check_clk) begin
+    if (checking && rst_n) begin
+      if (op_in_valid && op_in_ready !== 1'b1) op_refused_cycles++;
+      if (acc_in_valid && acc_in_ready !== 1'b1) acc_refused_cycles++;
     end
   end
 
@@ -574,7 +645,7 @@ module opstage_tb;
     longint span;
     longint intervals;
     if (tiles < 2) return 0;
-    span = first[4'(tiles - 1)] - first[0];
+    span = first[tiles - 1] - first[0];
     intervals = longint'(tiles - 1);
     return (span + intervals / 2) / intervals;
   endfunction
@@ -609,17 +680,39 @@ module opstage_tb;
   endtask
 
   task automatic test_latency();
-    longint worst = 0;
+    longint worst [2] = '{0, 0};
     load_case("latency");
     start_streams();
     wait_streams(5000);
     for (int t = 0; t < east_count / 128; t++) begin
       longint latency = east_first_cycle[t] - op_last_cycle[t];
+      bit operand = east_mem[128 * t][1281];
       $display("[%s] tile %0d (%s %s): %0d cycles from last op_in beat to first el_out beat", test_name, t,
-               east_mem[128 * t][1281] ? "B" : "A", east_mem[128 * t][1282] ? "FP4" : "FP8", latency);
-      if (latency > worst) worst = latency;
+               operand ? "B" : "A", east_mem[128 * t][1282] ? "FP4" : "FP8", latency);
+      if (latency > worst[operand]) worst[operand] = latency;
     end
-    $display("FIGURE operand_latency %0d", worst);
+    $display("FIGURE operand_latency_a %0d", worst[0]);
+    $display("FIGURE operand_latency_b %0d", worst[1]);
+    $display("FIGURE operand_latency %0d", worst[0] > worst[1] ? worst[0] : worst[1]);
+  endtask
+
+  // The workload's full-rate senders against long stops at both outputs, so
+  // the slices hold their inputs at tile and strip boundaries while beats are
+  // still arriving.
+  task automatic test_holds();
+    load_case("workload");
+    start_streams();
+    wait_streams(40000);
+    $display("[%s] senders held back: op_in %0d cycles, acc_in %0d cycles", test_name, op_refused_cycles,
+             acc_refused_cycles);
+    if (op_refused_cycles == 0 || acc_refused_cycles == 0) fail("a sender was never held back");
+  endtask
+
+  // both format cases, with a reset between them so that each starts at set 0
+  task automatic test_formats();
+    test_stream("fp4", "");
+    power_on_reset();
+    test_stream("fpedge", "");
   endtask
 
   task automatic test_refsets();
@@ -686,9 +779,18 @@ module opstage_tb;
       $display("[%s] STATUS read in flight still open 100 cycles into rst_n", test_name);
     end
     while (cycle - fall_cycle < 250) @(negedge clk);
+    $display("[%s] ports closed %0d cycles after rst_n fell (at most %0d)", test_name, reset_closed_after,
+             ResetEntryCycles);
     load_case("resets_after");
     rst_n = 1'b1;
     rise_cycle = cycle;
+    fork
+      begin
+        do @(posedge check_clk); while (!(op_in_ready === 1'b1 && acc_in_ready === 1'b1));
+        $display("[%s] op_in_ready and acc_in_ready high %0d cycles after rst_n rose", test_name,
+                 cycle - rise_cycle);
+      end
+    join_none
     start_streams();
     wait (read_done);
     if (!id_done) begin
@@ -885,8 +987,16 @@ module opstage_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
     verbose = $test$plusargs("verbose");
-    $display("[%s] clk period %0.4f ns", test_name, period_ns);
-    stall_mode = (test_name == "backpressure") ? 1 : 0;
+    bad_receiver = $test$plusargs("bad_receiver");
+    if (!$value$plusargs("east_places=%d", east_places)) east_places = 4;
+    if (!$value$plusargs("west_places=%d", west_places)) west_places = 4;
+    $display("[%s] clk period %0.4f ns, receivers with %0d east and %0d west places%s", test_name, period_ns,
+             east_places, west_places, bad_receiver ? ", which drop beats that find no place" : "");
+    case (test_name)
+      "backpressure", "resets": stall_mode = 1;
+      "holds": stall_mode = 2;
+      default: stall_mode = 0;
+    endcase
     power_on_reset();
     case (test_name)
       "workload": test_workload();
@@ -894,7 +1004,9 @@ module opstage_tb;
       "aaaa": test_aaaa();
       "bbb": test_stream("bbb", "bbb_tile_cycles");
       "fp4": test_stream("fp4", "");
+      "formats": test_formats();
       "backpressure": test_stream("backpressure", "");
+      "holds": test_holds();
       "refsets": test_refsets();
       "resets": test_resets();
       "bist": test_bist();

@@ -29,7 +29,6 @@ module reset_x_tb;
   logic          acc_out_last;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
-  logic [511:0]  scan_out;
 
   // Every input other than the resets is held at a defined value from time 0.
   opstage dut (
@@ -73,7 +72,7 @@ module reset_x_tb;
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        ('0),
-    .scan_out       (scan_out)
+    .scan_out       ()
   );
 
   always #(CorePeriod / 2) clk = ~clk;

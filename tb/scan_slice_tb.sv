@@ -2,11 +2,14 @@
 
 module scan_slice_tb;
 
-  logic        clk;
-  logic [51:0] scan_in;
-  logic [51:0] scan_out;
+  // one chain for each bit of the netlist's scan ports
+  localparam int Chains = $bits(dut.scan_out);
 
-  scan_shift_check #(.Chains(52)) u_check (
+  logic              clk;
+  logic [Chains-1:0] scan_in;
+  logic [Chains-1:0] scan_out;
+
+  scan_shift_check #(.Chains(Chains)) u_check (
     .shift_clk (clk),
     .scan_in   (scan_in),
     .scan_out  (scan_out)

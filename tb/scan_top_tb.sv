@@ -2,11 +2,14 @@
 
 module scan_top_tb;
 
-  logic         clk;
-  logic [511:0] scan_in;
-  logic [511:0] scan_out;
+  // one chain for each bit of the netlist's scan ports
+  localparam int Chains = $bits(dut.scan_out);
 
-  scan_shift_check #(.Chains(512)) u_check (
+  logic              clk;
+  logic [Chains-1:0] scan_in;
+  logic [Chains-1:0] scan_out;
+
+  scan_shift_check #(.Chains(Chains)) u_check (
     .shift_clk (clk),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
