@@ -5,6 +5,7 @@
     "rtl/opstage_accum.sv",
     "rtl/opstage_bist_control.sv",
     "rtl/opstage_bist_engine.sv",
+    "rtl/opstage_bist_local.sv",
     "rtl/opstage_clock_gate.sv",
     "rtl/opstage_column_max.sv",
     "rtl/opstage_east_part.sv",
@@ -15,6 +16,7 @@
     "rtl/opstage_queue.sv",
     "rtl/opstage_reg_port.sv",
     "rtl/opstage_regs.sv",
+    "rtl/opstage_relay.sv",
     "rtl/opstage_requant.sv",
     "rtl/opstage_rescale.sv",
     "rtl/opstage_reset_sync.sv",

@@ -3,11 +3,13 @@
   "files": [
     "rtl/opstage_accum.sv",
     "rtl/opstage_bist_engine.sv",
+    "rtl/opstage_bist_local.sv",
     "rtl/opstage_clock_gate.sv",
     "rtl/opstage_column_max.sv",
     "rtl/opstage_egress.sv",
     "rtl/opstage_element_banks.sv",
     "rtl/opstage_ingress.sv",
+    "rtl/opstage_relay.sv",
     "rtl/opstage_requant.sv",
     "rtl/opstage_rescale.sv",
     "rtl/opstage_scale_store.sv",

@@ -46,8 +46,8 @@ module opstage (
   // scan
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [511:0]  scan_in,
-  output logic [511:0]  scan_out
+  input  logic [531:0]  scan_in,
+  output logic [531:0]  scan_out
 );
 
   // slice whose single-bit outputs drive the pins
@@ -56,22 +56,28 @@ module opstage (
   // half of the die: 0 north (slices 0 to 3), 1 south
   localparam int Halves = 2;
 
-  // Stages the slice BIST wires add: one in each half and one beside each
-  // slice, on the way out and again on the way back.
-  localparam int BistStages = 4;
+  // Stages the BIST wires add between the controller and a slice: the north
+  // relay, the middle relay, the half relay and the stage beside the slice, on
+  // the way out and again on the way back.
+  localparam int BistStages = 8;
 
-  // Cycles from closing the ports to the BIST decision. Ready falls three
-  // edges after the controller closes the ports, the idle flags take three
-  // edges to come back, and five more let the last beats taken reach the
-  // slices.
-  localparam int BistDrain = 12;
+  // Cycles from closing the ports to the BIST decision. Ready falls five
+  // edges after the controller closes the ports, a beat taken then waits one
+  // edge in the pin registers, five more let it reach the slices, and the idle
+  // flags take four edges to come back.
+  localparam int BistDrain = 16;
+
+  // BIST wires between the controller and the slices
+  localparam int RelayOut = 13;
+  localparam int RelayBack = 90;
+  localparam int HalfBack = 46;
 
   logic                 reset_sync;
-  logic                 reset_root;
-  logic [Halves-1:0]    reset_middle;
-  logic [7:0]           reset_leaf_n;
+  logic                 reset_north;
   logic                 reset_north_leaf;
   logic                 north_rst;
+  logic [Halves-1:0]    reset_half;
+  logic [7:0]           reset_leaf_n;
 
   logic                 core_access;
   logic                 core_write;
@@ -99,12 +105,16 @@ module opstage (
   logic [7:0]           bist_slice_fail;
   logic [7:0][6:0]      bist_slice_fail_addr;
 
-  // BIST wires and station state in each half
-  logic [Halves-1:0]    half_block;
-  logic [7:0]           half_start;
-  logic [Halves-1:0][3:0] half_sel;
-  logic [Halves-1:0]    half_idle;
-  logic [Halves-1:0]    half_error;
+  // relays: north, middle and one for each half
+  logic [RelayOut-1:0]  controller_out;
+  logic [RelayOut-1:0]  north_out;
+  logic [RelayOut-1:0]  middle_out;
+  logic [Halves-1:0][RelayOut-1:0] half_out;
+  logic [RelayBack-1:0] north_back;
+  logic [RelayBack-1:0] middle_back;
+  logic [RelayBack-1:0] middle_back_in;
+  logic [Halves-1:0][HalfBack-1:0] half_back;
+  logic [Halves-1:0][HalfBack-1:0] half_back_in;
 
   // BIST wires beside each slice
   logic [7:0]           local_block;
@@ -125,6 +135,15 @@ module opstage (
   logic [7:0]           scale_valid;
   logic [7:0][63:0]     scale_word;
 
+  // pin registers of the handshakes
+  logic                 op_taken;
+  logic                 op_operand;
+  logic                 op_format;
+  logic                 acc_taken;
+  logic [6:0]           acc_control;
+  logic                 el_permit;
+  logic                 acc_permit;
+
   logic [7:0]           west_ready;
   logic [7:0]           west_valid;
   logic [7:0]           west_last;
@@ -140,37 +159,27 @@ module opstage (
   logic [7:0]           east_idle;
   logic [7:0]           east_error;
 
-  // synchronize the core reset
+  // Synchronize the core reset at the middle of the unit's height. The north
+  // relay and each half relay register it once, a leaf beside each slice and
+  // one in the north band once more, and the slices and station parts register
+  // their leaf again, so all core logic leaves reset together.
   opstage_reset_sync u_reset_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .rst   (reset_sync)
   );
 
-  // Pipeline the reset tree. The synchronizer feeds a root in the north band
-  // and one register in each half, each half feeds one leaf a slice, and the
-  // slices and station parts register their leaf once more. The north band
-  // takes as many stages as the slices, so all core logic leaves reset
-  // together.
   always_ff @(posedge clk) begin
-    reset_root <= reset_sync;
-  end
-
-  always_ff @(posedge clk) begin
-    reset_north_leaf <= reset_root;
+    reset_north_leaf <= reset_north;
   end
 
   always_ff @(posedge clk) begin
     north_rst <= reset_north_leaf;
   end
 
-  always_ff @(posedge clk) begin
-    reset_middle <= {Halves{reset_sync}};
-  end
-
   for (genvar s = 0; s < 8; s++) begin : g_reset_leaf
     always_ff @(posedge clk) begin
-      reset_leaf_n[s] <= !reset_middle[s / 4];
+      reset_leaf_n[s] <= !reset_half[s / 4];
     end
   end
 
@@ -212,30 +221,6 @@ module opstage (
     .ref_error_set    (ref_error_set)
   );
 
-  // Collect the station flags. Each part registers its own, each half
-  // combines its four slices, and the north band combines the halves.
-  for (genvar h = 0; h < Halves; h++) begin : g_half
-    always_ff @(posedge clk) begin
-      if (reset_middle[h]) begin
-        half_idle[h] <= 1'b0;
-        half_error[h] <= 1'b0;
-      end else begin
-        half_idle[h] <= &west_idle[4*h +: 4] && &east_idle[4*h +: 4];
-        half_error[h] <= |east_error[4*h +: 4];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (north_rst) begin
-      unit_idle <= 1'b0;
-      ref_error_set <= 1'b0;
-    end else begin
-      unit_idle <= &half_idle;
-      ref_error_set <= |half_error;
-    end
-  end
-
   // BIST controller
   opstage_bist_control #(
     .SETTLE (6 + BistStages),
@@ -262,29 +247,88 @@ module opstage (
     .result_addr     (bist_result_addr)
   );
 
-  // BIST wires through each half
-  for (genvar h = 0; h < Halves; h++) begin : g_half_bist
-    always_ff @(posedge clk) begin
-      if (reset_middle[h]) begin
-        half_block[h] <= 1'b0;
-        half_start[4*h +: 4] <= '0;
-        bist_slice_busy[4*h +: 4] <= '0;
-        bist_slice_refused[4*h +: 4] <= '0;
-        bist_slice_done[4*h +: 4] <= '0;
-      end else begin
-        half_block[h] <= port_block;
-        half_start[4*h +: 4] <= bist_start[4*h +: 4];
-        bist_slice_busy[4*h +: 4] <= local_busy[4*h +: 4];
-        bist_slice_refused[4*h +: 4] <= local_refused[4*h +: 4];
-        bist_slice_done[4*h +: 4] <= local_done[4*h +: 4];
-      end
-    end
+  // Relay the BIST wires and the station flags across the unit's height, in
+  // hops of about two slices: the north band, a relay between slices 1 and 2,
+  // one at the middle, and one for each half between slices 1 and 2 or 5 and 6.
+  // Each back word holds busy, refused, done, fail and the fail address by
+  // slice, then the idle and error flags.
+  assign controller_out = {port_block, bist_sel, bist_start};
 
-    always_ff @(posedge clk) begin
-      half_sel[h] <= bist_sel;
-      bist_slice_fail[4*h +: 4] <= local_fail[4*h +: 4];
-      bist_slice_fail_addr[4*h +: 4] <= local_fail_addr[4*h +: 4];
-    end
+  opstage_relay #(
+    .OUT_WIDTH  (RelayOut),
+    .BACK_WIDTH (RelayBack)
+  ) u_relay_north (
+    .clk       (clk),
+    .reset_in  (reset_sync),
+    .reset_out (reset_north),
+    .out_in    (controller_out),
+    .out_q     (north_out),
+    .back_in   (middle_back),
+    .back_q    (north_back)
+  );
+
+  assign {ref_error_set, unit_idle, bist_slice_fail_addr, bist_slice_fail, bist_slice_done,
+          bist_slice_refused, bist_slice_busy} = north_back;
+
+  opstage_relay #(
+    .OUT_WIDTH  (RelayOut),
+    .BACK_WIDTH (RelayBack)
+  ) u_relay_middle (
+    .clk       (clk),
+    .reset_in  (reset_sync),
+    .reset_out (),
+    .out_in    (north_out),
+    .out_q     (middle_out),
+    .back_in   (middle_back_in),
+    .back_q    (middle_back)
+  );
+
+  // Join the halves. A half's word holds the fields of its four slices, then
+  // its idle and error flags.
+  assign middle_back_in = {half_back[0][45] || half_back[1][45],
+                           half_back[0][44] && half_back[1][44],
+                           half_back[1][43:16], half_back[0][43:16],
+                           half_back[1][15:12], half_back[0][15:12],
+                           half_back[1][11:8], half_back[0][11:8],
+                           half_back[1][7:4], half_back[0][7:4],
+                           half_back[1][3:0], half_back[0][3:0]};
+
+  for (genvar h = 0; h < Halves; h++) begin : g_half
+    assign half_back_in[h] = {|east_error[4*h +: 4],
+                              &west_idle[4*h +: 4] && &east_idle[4*h +: 4],
+                              local_fail_addr[4*h +: 4], local_fail[4*h +: 4], local_done[4*h +: 4],
+                              local_refused[4*h +: 4], local_busy[4*h +: 4]};
+
+    opstage_relay #(
+      .OUT_WIDTH  (RelayOut),
+      .BACK_WIDTH (HalfBack)
+    ) u_relay (
+      .clk       (clk),
+      .reset_in  (reset_sync),
+      .reset_out (reset_half[h]),
+      .out_in    (middle_out),
+      .out_q     (half_out[h]),
+      .back_in   (half_back_in[h]),
+      .back_q    (half_back[h])
+    );
+  end
+
+  // Sample each handshake and control pin in one register beside it. The
+  // parts capture their data pins on their own copy of ready and take these
+  // a cycle later, together with the data.
+  always_ff @(posedge clk) begin
+    op_taken <= op_in_valid && op_in_ready;
+    op_operand <= op_in_operand;
+    op_format <= op_in_format;
+    acc_taken <= acc_in_valid && acc_in_ready;
+    acc_control <= {acc_in_release, acc_in_bfree, acc_in_afree, acc_in_bref, acc_in_aref};
+  end
+
+  // Sample the output ports' ready beside each pin. The register enables the
+  // parts' pin registers in the next cycle, so ready has a latency of two.
+  always_ff @(posedge clk) begin
+    el_permit <= el_out_ready;
+    acc_permit <= acc_out_ready;
   end
 
   // scale word broadcast from the middle of the west edge
@@ -292,7 +336,8 @@ module opstage (
     .clk         (clk),
     .rst         (north_rst),
     .test_enable (scan_mode),
-    .accept      (op_in_valid && op_in_ready),
+    .ready       (op_in_ready),
+    .taken       (op_taken),
     .scale       (op_in_scale),
     .slice_valid (scale_valid),
     .slice_scale (scale_word)
@@ -330,37 +375,34 @@ module opstage (
   logic [7:0]           slice_q_hold;
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    logic station_idle;
-    logic veto;
+    logic       station_idle;
+    logic [3:0] half_sel;
 
-    // Start a slice only if both its stations are idle too. The flags are
-    // local, so the check is exact in the cycle the slice sees the start, and
-    // a vetoed start answers as a refusal.
+    // controller word from this slice's half relay
+    assign half_sel = half_out[s / 4][11:8];
     assign station_idle = west_idle_now[s] && east_idle_now[s];
 
-    always_ff @(posedge clk) begin
-      if (!reset_leaf_n[s]) begin
-        local_block[s] <= 1'b0;
-        slice_bist_start[s] <= 1'b0;
-        veto <= 1'b0;
-        local_busy[s] <= 1'b0;
-        local_refused[s] <= 1'b0;
-        local_done[s] <= 1'b0;
-      end else begin
-        local_block[s] <= half_block[s / 4];
-        slice_bist_start[s] <= half_start[s] && station_idle;
-        veto <= half_start[s] && !station_idle;
-        local_busy[s] <= slice_bist_busy[s];
-        local_refused[s] <= slice_bist_refused[s] || veto;
-        local_done[s] <= slice_bist_done[s];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      slice_bist_sel[s] <= half_sel[s / 4];
-      local_fail[s] <= slice_bist_fail[s];
-      local_fail_addr[s] <= slice_bist_fail_addr[s];
-    end
+    opstage_bist_local u_bist (
+      .clk             (clk),
+      .rst_tree_n      (reset_leaf_n[s]),
+      .block_in        (half_out[s / 4][12]),
+      .start_in        (half_out[s / 4][s]),
+      .sel_in          (half_sel),
+      .block           (local_block[s]),
+      .busy            (local_busy[s]),
+      .refused         (local_refused[s]),
+      .done            (local_done[s]),
+      .fail            (local_fail[s]),
+      .fail_addr       (local_fail_addr[s]),
+      .station_idle    (station_idle),
+      .slice_start     (slice_bist_start[s]),
+      .slice_sel       (slice_bist_sel[s]),
+      .slice_busy      (slice_bist_busy[s]),
+      .slice_refused   (slice_bist_refused[s]),
+      .slice_done      (slice_bist_done[s]),
+      .slice_fail      (slice_bist_fail[s]),
+      .slice_fail_addr (slice_bist_fail_addr[s])
+    );
 
     opstage_west_part #(
       .SIDE_FIELDS (s == Middle)
@@ -369,11 +411,11 @@ module opstage (
       .rst_tree_n    (reset_leaf_n[s]),
       .test_enable   (scan_mode),
       .block         (local_block[s]),
-      .op_in_valid   (op_in_valid),
       .op_in_ready   (west_ready[s]),
       .op_in_data    (op_in_data[128*s +: 128]),
-      .op_in_operand (op_in_operand),
-      .op_in_format  (op_in_format),
+      .pin_taken     (op_taken),
+      .pin_operand   (op_operand),
+      .pin_format    (op_format),
       .scale_valid   (scale_valid[s]),
       .scale_word    (scale_word[s]),
       .op_valid      (slice_op_valid[s]),
@@ -388,7 +430,7 @@ module opstage (
       .q_scale       (slice_q_scale[s]),
       .q_last        (slice_q_last[s]),
       .q_hold        (slice_q_hold[s]),
-      .acc_out_ready (acc_out_ready),
+      .acc_out_permit (acc_permit),
       .acc_out_valid (west_valid[s]),
       .acc_out_data  (acc_out_data[64*s +: 64]),
       .acc_out_scale (acc_out_scale[8*s +: 8]),
@@ -404,14 +446,10 @@ module opstage (
       .rst_tree_n     (reset_leaf_n[s]),
       .test_enable    (scan_mode),
       .block          (local_block[s]),
-      .acc_in_valid   (acc_in_valid),
       .acc_in_ready   (east_ready[s]),
       .acc_in_data    (acc_in_data[256*s +: 256]),
-      .acc_in_aref    (acc_in_aref),
-      .acc_in_bref    (acc_in_bref),
-      .acc_in_afree   (acc_in_afree),
-      .acc_in_bfree   (acc_in_bfree),
-      .acc_in_release (acc_in_release),
+      .pin_taken      (acc_taken),
+      .pin_control    (acc_control),
       .acc_valid      (slice_acc_valid[s]),
       .acc_data       (slice_acc_data[s]),
       .acc_aref       (slice_acc_aref[s]),
@@ -428,7 +466,7 @@ module opstage (
       .el_last        (slice_el_last[s]),
       .el_ref         (slice_el_ref[s]),
       .el_hold        (slice_el_hold[s]),
-      .el_out_ready   (el_out_ready),
+      .el_out_permit  (el_permit),
       .el_out_valid   (east_valid[s]),
       .el_out_data    (el_out_data[128*s +: 128]),
       .el_out_scale   (el_out_scale[32*s +: 32]),
@@ -449,8 +487,8 @@ module opstage (
     .rst_n          (reset_leaf_n[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[96 +: 52]),
-    .scan_out       (scan_out[96 +: 52]),
+    .scan_in        (scan_in[116 +: 52]),
+    .scan_out       (scan_out[116 +: 52]),
     .op_valid       (slice_op_valid[0]),
     .op_operand     (slice_op_operand[0]),
     .op_format      (slice_op_format[0]),
@@ -494,8 +532,8 @@ module opstage (
     .rst_n          (reset_leaf_n[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[148 +: 52]),
-    .scan_out       (scan_out[148 +: 52]),
+    .scan_in        (scan_in[168 +: 52]),
+    .scan_out       (scan_out[168 +: 52]),
     .op_valid       (slice_op_valid[1]),
     .op_operand     (slice_op_operand[1]),
     .op_format      (slice_op_format[1]),
@@ -539,8 +577,8 @@ module opstage (
     .rst_n          (reset_leaf_n[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[200 +: 52]),
-    .scan_out       (scan_out[200 +: 52]),
+    .scan_in        (scan_in[220 +: 52]),
+    .scan_out       (scan_out[220 +: 52]),
     .op_valid       (slice_op_valid[2]),
     .op_operand     (slice_op_operand[2]),
     .op_format      (slice_op_format[2]),
@@ -584,8 +622,8 @@ module opstage (
     .rst_n          (reset_leaf_n[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[252 +: 52]),
-    .scan_out       (scan_out[252 +: 52]),
+    .scan_in        (scan_in[272 +: 52]),
+    .scan_out       (scan_out[272 +: 52]),
     .op_valid       (slice_op_valid[3]),
     .op_operand     (slice_op_operand[3]),
     .op_format      (slice_op_format[3]),
@@ -629,8 +667,8 @@ module opstage (
     .rst_n          (reset_leaf_n[4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[304 +: 52]),
-    .scan_out       (scan_out[304 +: 52]),
+    .scan_in        (scan_in[324 +: 52]),
+    .scan_out       (scan_out[324 +: 52]),
     .op_valid       (slice_op_valid[4]),
     .op_operand     (slice_op_operand[4]),
     .op_format      (slice_op_format[4]),
@@ -674,8 +712,8 @@ module opstage (
     .rst_n          (reset_leaf_n[5]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[356 +: 52]),
-    .scan_out       (scan_out[356 +: 52]),
+    .scan_in        (scan_in[376 +: 52]),
+    .scan_out       (scan_out[376 +: 52]),
     .op_valid       (slice_op_valid[5]),
     .op_operand     (slice_op_operand[5]),
     .op_format      (slice_op_format[5]),
@@ -719,8 +757,8 @@ module opstage (
     .rst_n          (reset_leaf_n[6]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[408 +: 52]),
-    .scan_out       (scan_out[408 +: 52]),
+    .scan_in        (scan_in[428 +: 52]),
+    .scan_out       (scan_out[428 +: 52]),
     .op_valid       (slice_op_valid[6]),
     .op_operand     (slice_op_operand[6]),
     .op_format      (slice_op_format[6]),
@@ -764,8 +802,8 @@ module opstage (
     .rst_n          (reset_leaf_n[7]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[460 +: 52]),
-    .scan_out       (scan_out[460 +: 52]),
+    .scan_in        (scan_in[480 +: 52]),
+    .scan_out       (scan_out[480 +: 52]),
     .op_valid       (slice_op_valid[7]),
     .op_operand     (slice_op_operand[7]),
     .op_format      (slice_op_format[7]),
@@ -816,6 +854,6 @@ module opstage (
   assign el_out_ref = east_ref[Middle];
 
   // top chains are stitched in layout
-  assign scan_out[95:0] = '0;
+  assign scan_out[115:0] = '0;
 
 endmodule

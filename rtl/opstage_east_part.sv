@@ -7,15 +7,11 @@ module opstage_east_part #(
   input  logic         rst_tree_n,
   input  logic         test_enable,
   input  logic         block,
-  // accumulator in, pins
-  input  logic         acc_in_valid,
+  // accumulator in, data from the pins, valid and controls from the pin registers
   output logic         acc_in_ready,
   input  logic [255:0] acc_in_data,
-  input  logic [1:0]   acc_in_aref,
-  input  logic [1:0]   acc_in_bref,
-  input  logic         acc_in_afree,
-  input  logic         acc_in_bfree,
-  input  logic         acc_in_release,
+  input  logic         pin_taken,
+  input  logic [6:0]   pin_control,
   // slice accumulator input
   output logic         acc_valid,
   output logic [255:0] acc_data,
@@ -34,8 +30,8 @@ module opstage_east_part #(
   input  logic         el_last,
   input  logic [1:0]   el_ref,
   output logic         el_hold,
-  // element out, pins
-  input  logic         el_out_ready,
+  // element out, pins, permit is the pin's ready from two cycles back
+  input  logic         el_out_permit,
   output logic         el_out_valid,
   output logic [127:0] el_out_data,
   output logic [31:0]  el_out_scale,
@@ -51,20 +47,25 @@ module opstage_east_part #(
   output logic         idle
 );
 
-  // Size the accumulator queue. A beat can leave in the cycle after the edge
-  // that takes it, but ready is set one edge ahead without knowing whether the
-  // head will leave, so full rate needs two entries.
-  localparam int AccumDepth = 2;
+  // Size the accumulator queue. A beat taken at edge e waits in the pin
+  // registers, is written at e+1 and can leave at e+2, so at full rate one
+  // entry is held at each edge. Ready counts the pin register and a beat for
+  // each cycle of ready, so full rate needs three entries; two would pass two
+  // beats in three.
+  localparam int AccumDepth = 3;
 
   localparam int AccumWidth = 263;
   localparam int ElementWidth = SIDE_FIELDS ? 165 : 160;
   localparam logic [ElementWidth-1:0] ElementReset = SIDE_FIELDS ? {5'h1F, 160'd0} : '0;
 
   logic                              rst;
+  logic                              pin_clk;
+  logic [255:0]                      pin_data;
+  logic                              ready_last;
   logic [AccumWidth-1:0]             accum_head;
   logic [$clog2(AccumDepth + 1)-1:0] accum_count;
   logic                              accum_empty;
-  logic [2:0]                        accum_count_next;
+  logic [3:0]                        accum_places;
   logic [ElementWidth-1:0]           element_in;
   logic [ElementWidth-1:0]           element_out;
   logic                              element_idle;
@@ -74,7 +75,20 @@ module opstage_east_part #(
     rst <= !rst_tree_n;
   end
 
-  // accumulator pin registers and queue
+  // Capture the data pins in every cycle of ready. The enable is this part's
+  // own ready register, so no pin reaches a clock gate.
+  opstage_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (acc_in_ready),
+    .test_enable (test_enable),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= acc_in_data;
+  end
+
+  // accumulator queue, written from the pin registers
   opstage_queue #(
     .WIDTH (AccumWidth),
     .DEPTH (AccumDepth)
@@ -82,9 +96,9 @@ module opstage_east_part #(
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .push_valid  (acc_in_valid),
-    .push_ready  (acc_in_ready),
-    .push_data   ({acc_in_release, acc_in_bfree, acc_in_afree, acc_in_bref, acc_in_aref, acc_in_data}),
+    .push_valid  (pin_taken),
+    .push_ready  (1'b1),
+    .push_data   ({pin_control, pin_data}),
     .pop         (acc_valid),
     .head_data   (accum_head),
     .count       (accum_count),
@@ -100,15 +114,25 @@ module opstage_east_part #(
   assign acc_bfree = accum_head[261];
   assign acc_release = accum_head[262];
 
-  // Set ready when the entry taken next edge is sure to be free. Count a beat
-  // as taken whenever ready is high, so acc_in_valid loads only the queue.
-  assign accum_count_next = 3'(accum_count) + 3'(acc_in_ready) - 3'(acc_valid);
+  // Set ready when a beat taken next cycle is sure to find an entry. The
+  // places count the queue after this edge, the beat in the pin register and
+  // the beat taken in this cycle, each counted whenever ready was high, so no
+  // pin and no pin register enters the rule.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= acc_in_ready;
+    end
+  end
+
+  assign accum_places = 4'(accum_count) + 4'(ready_last) + 4'(acc_in_ready) - 4'(acc_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_in_ready <= 1'b0;
     end else begin
-      acc_in_ready <= !block && (accum_count_next < 3'(AccumDepth));
+      acc_in_ready <= !block && (accum_places < 4'(AccumDepth));
     end
   end
 
@@ -137,7 +161,7 @@ module opstage_east_part #(
     .in_valid    (el_valid),
     .in_data     (element_in),
     .hold        (el_hold),
-    .out_ready   (el_out_ready),
+    .permit      (el_out_permit),
     .out_valid   (el_out_valid),
     .out_data    (element_out),
     .idle        (element_idle)
@@ -146,8 +170,8 @@ module opstage_east_part #(
   assign el_out_data = element_out[127:0];
   assign el_out_scale = element_out[159:128];
 
-  // idle when no beat is held or arriving from the slice
-  assign idle_now = !rst && accum_empty && element_idle && !el_valid;
+  // idle when no beat is held, waits in the pin registers or arrives from the slice
+  assign idle_now = !rst && accum_empty && !pin_taken && element_idle && !el_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

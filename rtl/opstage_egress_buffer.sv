@@ -11,8 +11,8 @@ module opstage_egress_buffer #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             hold,
-  // pin side
-  input  logic             out_ready,
+  // pin side, permit is the pin's ready from two cycles back
+  input  logic             permit,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   output logic             idle
@@ -20,21 +20,14 @@ module opstage_egress_buffer #(
 
   // Size the buffer for the hold loop. Hold is set at an edge and the slice
   // registers it at the next, so a hold left low at edge e still lets the slice
-  // present six beats: one in the cycle after e, one in the first cycle of a
-  // hold set at e+1, and the four it may add after that. The beat in the pin
-  // register may never leave, so full rate with hold low at one taken place
-  // needs seven places (the pin register and six entries), and hold rises
-  // once two are taken.
-  localparam int Depth = 6;
+  // present six beats. Every beat presented at the pins is taken, so the pin
+  // register is no place. Seven entries with hold raised once two are taken
+  // keep one entry for a cycle without permit, and hold needs no permit.
+  localparam int Depth = 7;
   localparam int InFlight = 6;
-  localparam int HoldLevel = Depth + 1 - InFlight + 1;
+  localparam int HoldLevel = Depth - InFlight + 1;
 
-  // Keep these nets, so synthesis leaves the pin's ready one gate before
-  // the clock gate and the flops that see it.
-  (* keep *) logic              available;
-  (* keep *) logic              fill_empty;
-  (* keep *) logic              taken_left;
-  (* keep *) logic              taken_kept;
+  logic                         available;
   logic                         load;
   logic                         out_clk;
   logic [WIDTH-1:0]             next_data;
@@ -44,11 +37,9 @@ module opstage_egress_buffer #(
 
   // Write every slice beat into the queue and pop one entry at each load of the
   // pin register. A beat that goes straight to the pin register is written and
-  // popped at the same edge, so the queue stays empty and its write side never
-  // sees the pin.
+  // popped at the same edge, so the queue stays empty.
   assign available = in_valid || !queue_empty;
-  assign fill_empty = available && !out_valid;
-  assign load = fill_empty || (available && out_ready);
+  assign load = permit && available;
 
   opstage_queue #(
     .WIDTH (WIDTH),
@@ -66,8 +57,8 @@ module opstage_egress_buffer #(
     .empty       (queue_empty)
   );
 
-  // Load the pin register while the pin's ready frees it, and in reset, which
-  // clears the bits of RESET_MASK so that side fields on the pins are never unknown.
+  // Load the pin register on each permitted beat, and in reset, which clears
+  // the bits of RESET_MASK so that side fields on the pins are never unknown.
   opstage_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (load || rst),
@@ -85,24 +76,22 @@ module opstage_egress_buffer #(
     end
   end
 
+  // present each loaded beat for one cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= available || (out_valid && !out_ready);
+      out_valid <= load;
     end
   end
 
-  // Set hold from the places taken after this edge. A beat leaves only from a
-  // full pin register with ready high, so the pin enters at the last gate.
-  assign taken_left = (4'(queue_count) + 4'(in_valid)) >= 4'(HoldLevel);
-  assign taken_kept = out_valid && ((4'(queue_count) + 4'(in_valid) + 4'd1) >= 4'(HoldLevel));
-
+  // Raise hold from the places that can be taken after this edge, counting no
+  // beat as leaving.
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b0;
     end else begin
-      hold <= taken_left || (taken_kept && !out_ready);
+      hold <= (4'(queue_count) + 4'(in_valid)) >= 4'(HoldLevel);
     end
   end
 

@@ -4,8 +4,10 @@ module opstage_scale_broadcast (
   input  logic            clk,
   input  logic            rst,
   input  logic            test_enable,
-  // pins at the middle of the west edge
-  input  logic            accept,
+  // pins at the middle of the west edge, with the port's ready and the
+  // registered transfer
+  input  logic            ready,
+  input  logic            taken,
   input  logic [63:0]     scale,
   // one word per slice, byte 0 is the slice's own
   output logic [7:0]      slice_valid,
@@ -13,7 +15,6 @@ module opstage_scale_broadcast (
 );
 
   logic        pin_clk;
-  logic        pin_valid;
   logic [63:0] pin_scale;
   logic        north_clk;
   logic        south_clk;
@@ -22,10 +23,11 @@ module opstage_scale_broadcast (
   logic [63:0] north_scale;
   logic [63:0] south_scale;
 
-  // pin register
+  // Capture the pins in every cycle of ready, whose register is the enable,
+  // so no pin reaches a clock gate.
   opstage_clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready),
     .test_enable (test_enable),
     .gated_clk   (pin_clk)
   );
@@ -34,25 +36,17 @@ module opstage_scale_broadcast (
     pin_scale <= scale;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= accept;
-    end
-  end
-
   // first stage toward each half, the part queues are the second
   opstage_clock_gate u_north_gate (
     .clk         (clk),
-    .enable      (pin_valid),
+    .enable      (taken),
     .test_enable (test_enable),
     .gated_clk   (north_clk)
   );
 
   opstage_clock_gate u_south_gate (
     .clk         (clk),
-    .enable      (pin_valid),
+    .enable      (taken),
     .test_enable (test_enable),
     .gated_clk   (south_clk)
   );
@@ -70,8 +64,8 @@ module opstage_scale_broadcast (
       north_valid <= 1'b0;
       south_valid <= 1'b0;
     end else begin
-      north_valid <= pin_valid;
-      south_valid <= pin_valid;
+      north_valid <= taken;
+      south_valid <= taken;
     end
   end
 

@@ -7,12 +7,12 @@ module opstage_west_part #(
   input  logic         rst_tree_n,
   input  logic         test_enable,
   input  logic         block,
-  // operand in, pins
-  input  logic         op_in_valid,
+  // operand in, data from the pins, valid and controls from the pin registers
   output logic         op_in_ready,
   input  logic [127:0] op_in_data,
-  input  logic         op_in_operand,
-  input  logic         op_in_format,
+  input  logic         pin_taken,
+  input  logic         pin_operand,
+  input  logic         pin_format,
   // scale word from the broadcast, already rotated
   input  logic         scale_valid,
   input  logic [63:0]  scale_word,
@@ -30,8 +30,8 @@ module opstage_west_part #(
   input  logic [7:0]   q_scale,
   input  logic         q_last,
   output logic         q_hold,
-  // accumulator out, pins
-  input  logic         acc_out_ready,
+  // accumulator out, pins, permit is the pin's ready from two cycles back
+  input  logic         acc_out_permit,
   output logic         acc_out_valid,
   output logic [63:0]  acc_out_data,
   output logic [7:0]   acc_out_scale,
@@ -41,10 +41,10 @@ module opstage_west_part #(
   output logic         idle
 );
 
-  // Size the operand queue. A beat is written at the edge that takes it and its
-  // scale word two edges later, so it holds an entry for at least three edges.
-  // Ready is set one edge ahead without knowing whether the head will leave,
-  // so full rate needs a fourth entry.
+  // Size the operand queue. A beat taken at edge e waits in the pin registers,
+  // is written at e+1, and its scale word arrives at e+2, so at full rate two
+  // entries are held at each edge. Ready counts the pin register and a beat
+  // for each cycle of ready, so full rate needs four entries.
   localparam int OperandDepth = 4;
 
   localparam int OperandWidth = 130;
@@ -52,6 +52,9 @@ module opstage_west_part #(
   localparam logic [ResultWidth-1:0] ResultReset = SIDE_FIELDS ? {1'b1, 72'd0} : '0;
 
   logic                                rst;
+  logic                                pin_clk;
+  logic [127:0]                        pin_data;
+  logic                                ready_last;
   logic [OperandWidth-1:0]             operand_head;
   logic [$clog2(OperandDepth + 1)-1:0] operand_count;
   logic                                operand_empty;
@@ -59,7 +62,7 @@ module opstage_west_part #(
   logic                                operand_hold;
   logic                                tile_first;
   logic [6:0]                          tile_beat;
-  logic [3:0]                          operand_count_next;
+  logic [3:0]                          operand_places;
   logic [ResultWidth-1:0]              result_in;
   logic [ResultWidth-1:0]              result_out;
   logic                                result_idle;
@@ -69,7 +72,20 @@ module opstage_west_part #(
     rst <= !rst_tree_n;
   end
 
-  // operand pin registers and queue
+  // Capture the data pins in every cycle of ready. The enable is this part's
+  // own ready register, so no pin reaches a clock gate.
+  opstage_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (op_in_ready),
+    .test_enable (test_enable),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= op_in_data;
+  end
+
+  // operand queue, written from the pin registers
   opstage_queue #(
     .WIDTH (OperandWidth),
     .DEPTH (OperandDepth)
@@ -77,9 +93,9 @@ module opstage_west_part #(
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .push_valid  (op_in_valid),
-    .push_ready  (op_in_ready),
-    .push_data   ({op_in_operand, op_in_format, op_in_data}),
+    .push_valid  (pin_taken),
+    .push_ready  (1'b1),
+    .push_data   ({pin_operand, pin_format, pin_data}),
     .pop         (op_valid),
     .head_data   (operand_head),
     .count       (operand_count),
@@ -120,15 +136,25 @@ module opstage_west_part #(
     end
   end
 
-  // Set ready when the entry taken next edge is sure to be free. Count a beat
-  // as taken whenever ready is high, so op_in_valid loads only the queue.
-  assign operand_count_next = 4'(operand_count) + 4'(op_in_ready) - 4'(op_valid);
+  // Set ready when a beat taken next cycle is sure to find an entry. The
+  // places count the queue after this edge, the beat in the pin register and
+  // the beat taken in this cycle, each counted whenever ready was high, so no
+  // pin and no pin register enters the rule.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= op_in_ready;
+    end
+  end
+
+  assign operand_places = 4'(operand_count) + 4'(ready_last) + 4'(op_in_ready) - 4'(op_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       op_in_ready <= 1'b0;
     end else begin
-      op_in_ready <= !block && (operand_count_next < 4'(OperandDepth));
+      op_in_ready <= !block && (operand_places < 4'(OperandDepth));
     end
   end
 
@@ -151,7 +177,7 @@ module opstage_west_part #(
     .in_valid    (q_valid),
     .in_data     (result_in),
     .hold        (q_hold),
-    .out_ready   (acc_out_ready),
+    .permit      (acc_out_permit),
     .out_valid   (acc_out_valid),
     .out_data    (result_out),
     .idle        (result_idle)
@@ -160,8 +186,8 @@ module opstage_west_part #(
   assign acc_out_data = result_out[63:0];
   assign acc_out_scale = result_out[71:64];
 
-  // idle when no beat is held or arriving from the slice
-  assign idle_now = !rst && operand_empty && result_idle && !q_valid;
+  // idle when no beat is held, waits in the pin registers or arrives from the slice
+  assign idle_now = !rst && operand_empty && !pin_taken && result_idle && !q_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
