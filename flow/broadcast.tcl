@@ -1,21 +1,29 @@
 # The top's pins that reach every slice
 
-# Handshake and control pins whose nets reach the station parts of all eight slices
-# without a register. Their nets run half the height of the top from the middle of an edge,
-# along the station strips and over the slices, within about 290 ps.
-set ::broadcast_ports {op_in_valid op_in_ready op_in_operand op_in_format
-  acc_out_valid acc_out_ready el_out_valid el_out_ready acc_in_valid acc_in_ready
-  acc_in_aref* acc_in_bref* acc_in_afree acc_in_bfree acc_in_release}
+# Pin registers of the handshake and control pins, whose nets reach the station parts of all
+# eight slices. Each stands beside its pin at the middle of an edge, and its net runs half the
+# height of the top along the station strips and over the slices, within one cycle.
+set ::broadcast_registers {op_taken op_operand op_format acc_taken acc_control\\?\[[0-9]\\?\] el_permit acc_permit}
 
-# The nets of these pins and of the buffers and inverters that repeat them
+# The output nets of these registers and of the buffers and inverters that repeat them
 proc broadcast_nets {} {
   set block [ord::get_db_block]
+  set pattern "^([join $::broadcast_registers |])\\\$"
+  set todo {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend todo [$iterm getNet]
+        }
+      }
+    }
+  }
   set nets {}
-  set todo [lmap port [get_ports $::broadcast_ports] { $block findNet [get_full_name [get_nets -of_objects $port]] }]
   while {[llength $todo] > 0} {
     set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
-    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+    if {[dict exists $nets [$net getName]]} {
       continue
     }
     dict set nets [$net getName] 1
@@ -29,7 +37,7 @@ proc broadcast_nets {} {
       }
     }
   }
-  return [get_nets [dict keys $nets]]
+  return [get_nets -quiet [dict keys $nets]]
 }
 
 # Run a repair with these nets held
@@ -38,9 +46,8 @@ proc broadcast_nets {} {
 # missed setup at the farthest by up to 183 ps. Held, the nets keep their repeaters, and hold
 # delay goes behind the gates that they feed, inside each part.
 proc with_broadcast_held {script} {
-  set nets {}
-  if {[llength [get_ports -quiet [lindex $::broadcast_ports 0]]] > 0} {
-    set nets [broadcast_nets]
+  set nets [broadcast_nets]
+  if {[llength $nets] > 0} {
     set_dont_touch $nets
   }
   uplevel 1 $script
@@ -56,9 +63,6 @@ proc with_broadcast_held {script} {
 # leave the hold repair that follows, with the trunks held, to pad the near parts behind the
 # gates that the trunks feed. Hold cells are the ones whose names begin with "hold".
 proc drop_trunk_hold_cells {} {
-  if {[llength [get_ports -quiet [lindex $::broadcast_ports 0]]] == 0} {
-    return
-  }
   set block [ord::get_db_block]
   set names {}
   foreach net [broadcast_nets] {
@@ -81,9 +85,6 @@ proc drop_trunk_hold_cells {} {
 # the margin gets the smallest delay cell in front of it, on a net of its own that hold repair
 # may then pad. Returns the number of cells put in.
 proc pad_trunk_leaves {margin cell} {
-  if {[llength [get_ports -quiet [lindex $::broadcast_ports 0]]] == 0} {
-    return 0
-  }
   set count 0
   foreach net [broadcast_nets] {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {

@@ -34,6 +34,46 @@ set_dont_use $::env(PNR_DONT_USE)
 # Repair every path that can meet, also while some cannot
 layout_repair_settings
 
+# Hold the relays across the unit's height in the channels between slices
+# A register between two others has the same wire length anywhere on the line between them, and
+# the placer left the BIST result stage of slice 7 480 um north of its slice. The reset
+# synchronizer and the middle relay stand in the channel at the middle of the height, the north
+# relay and the north half's relay between slices 1 and 2, the south half's between slices 5 and
+# 6, so that each hop is about two slices. They are fixed for global placement only.
+set anchored {}
+if {$design eq "opstage"} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  proc channel_y {block north south} {
+    set upper [[$block findInst $north] getBBox]
+    set lower [[$block findInst $south] getBBox]
+    return [expr {([$upper yMin] + [$lower yMax]) / 2}]
+  }
+  set anchors [list \
+    {^u_reset_sync\.} [channel_y $block u_slice3 u_slice4] \
+    {^u_relay_middle\.} [channel_y $block u_slice3 u_slice4] \
+    {^u_relay_north\.} [channel_y $block u_slice1 u_slice2] \
+    {^g_half\\?\[0\\?\]\.u_relay\.} [channel_y $block u_slice1 u_slice2] \
+    {^g_half\\?\[1\\?\]\.u_relay\.} [channel_y $block u_slice5 u_slice6]]
+  set x [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach inst [$block getInsts] {
+    foreach {pattern y} $anchors {
+      if {[regexp $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        break
+      }
+    }
+  }
+  puts "place: [llength $anchored] relay and reset registers held in the channels"
+  if {[llength $anchored] < 300} {
+    error "place: expected the relays and the reset synchronizer, found [llength $anchored] registers"
+  }
+}
+
 # Place once for scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
@@ -41,16 +81,19 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 set scan_step stitch
 source $::env(FLOW_DIR)/scan.tcl
 
-# Route the pins that reach every slice on M6 and M7
+# Route the nets that reach every slice on M6 and M7
 # The buffers that repair puts on them keep the layers.
 if {$design eq "opstage"} {
-  set broadcast [get_nets -of_objects [get_ports $::broadcast_ports]]
+  set broadcast [broadcast_nets]
   layout_route_nets_on M6-M7 $broadcast
   puts "place: [llength $broadcast] handshake and control nets on M6 and M7"
 }
 
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design_with_scan_enables
 

@@ -14,7 +14,7 @@ import time
 
 SLICES = 8
 SLICE_CHAINS = 52
-TOP_CHAINS = 96
+TOP_CHAINS = 116
 SCAN_MAX_LENGTH = 300
 MBIST_MAX_CYCLES = 20000
 SCAN_FLOP = re.compile(r"^\s*SDF\w+\s", re.M)
