@@ -376,9 +376,10 @@ module opstage_tb;
       return 1'b0;
     end
     if (stall_mode == 2) begin
-      // long stops alone, so the senders run at full rate between them
-      if (r[31:24] == 0) begin
-        stall = 64 + int'(r[15:8]);
+      // Stop for longer than the slots and buffers can absorb, and only then,
+      // so the senders run at full rate until the slices hold them.
+      if (r[31:25] == 0) begin
+        stall = 200 + int'(r[16:8]);
         return 1'b0;
       end
       return 1'b1;
@@ -990,8 +991,9 @@ module opstage_tb;
     bad_receiver = $test$plusargs("bad_receiver");
     if (!$value$plusargs("east_places=%d", east_places)) east_places = 4;
     if (!$value$plusargs("west_places=%d", west_places)) west_places = 4;
-    $display("[%s] clk period %0.4f ns, receivers with %0d east and %0d west places%s", test_name, period_ns,
-             east_places, west_places, bad_receiver ? ", which drop beats that find no place" : "");
+    $display("[%s] clk period %0.4f ns, receivers with %0d east and %0d west places", test_name, period_ns,
+             east_places, west_places);
+    if (bad_receiver) $display("[%s] the receivers drop beats that find no place", test_name);
     case (test_name)
       "backpressure", "resets": stall_mode = 1;
       "holds": stall_mode = 2;
