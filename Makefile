@@ -172,5 +172,6 @@ include flow/backend.mk
 include ci.mk
 include tools/equiv.mk
 include netlist_sim.mk
+include bench.mk
 include flat_timing.mk
 include power_sources.mk

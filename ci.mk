@@ -6,7 +6,7 @@ LAYOUT_BAD = tests/cases/check_layout_bad
 CI_STEPS = ci-signoff-slice ci-signoff-top \
   ci-flow-slice ci-early-slice ci-layout-slice \
   ci-flow-top ci-early-top ci-layout-top \
-  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources abstract-pins-bad
+  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources abstract-pins-bad ci-bench-holds
 
 .PHONY: ci $(CI_STEPS) layout-settings check-layout
 
@@ -33,6 +33,10 @@ ci-signoff-slice:
 
 ci-signoff-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES)
+
+# Slice holds under full-rate senders, and that check failing on the plain workload
+ci-bench-holds:
+	$(MAKE) --no-print-directory bench-holds bench-holds-bad
 
 # Flow at full size, as far as it goes
 ci-flow-slice:
