@@ -364,28 +364,29 @@ module opstage_tb;
     $display("[%s] case %s complete at cycle %0d", test_name, case_name, cycle);
   endtask
 
-  // consumer patterns
-  int east_stall = 0;
-  int west_stall = 0;
+  // Consumer patterns, east (0) and west (1). Each keeps its stop count in an
+  // array, because a function's inout argument lost its count in the
+  // sign-off simulator and the long stops ended after one cycle.
+  int stall_left [2] = '{0, 0};
 
-  function automatic bit consumer_pattern(inout int stall);
+  function automatic bit consumer_pattern(input int port);
     bit [31:0] r = next_random();
     if (stall_mode == 0) return 1'b1;
-    if (stall > 0) begin
-      stall--;
+    if (stall_left[port] > 0) begin
+      stall_left[port]--;
       return 1'b0;
     end
     if (stall_mode == 2) begin
       // Stop for longer than the slots and buffers can absorb, and only then,
       // so the senders run at full rate until the slices hold them.
       if (r[31:25] == 0) begin
-        stall = 200 + int'(r[16:8]);
+        stall_left[port] = 200 + int'(r[16:8]);
         return 1'b0;
       end
       return 1'b1;
     end
     if (r[31:25] == 0) begin
-      stall = 20 + int'(r[15:8]);
+      stall_left[port] = 20 + int'(r[15:8]);
       return 1'b0;
     end
     return r[3:0] < 11;
@@ -414,8 +415,8 @@ module opstage_tb;
   int tail_stall_left = 0;
 
   always @(negedge clk) begin
-    east_consume = consumer_pattern(east_stall);
-    west_consume = consumer_pattern(west_stall);
+    east_consume = consumer_pattern(0);
+    west_consume = consumer_pattern(1);
     el_out_ready = has_room(east_held, east_places, east_ready_before) && !refusal_pattern();
     acc_out_ready = has_room(west_held, west_places, west_ready_before) && !refusal_pattern();
     if (east_index == tail_stall_beat) begin
