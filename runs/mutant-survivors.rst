@@ -45,3 +45,42 @@ Each new check was seen to fail on a bad input: on the mutated netlists, on a mi
 short results file and a coupling line without its second word. The twelve runs simulate in 6.3 s
 (slice level) and 6.6 s (top level). Gate-level simulation of the fault runs was not done, so it is
 not known yet whether the netlists keep the macro instance paths that the fault lists match.
+
+Restaged handshakes
+-------------------
+
+After the pin registers and the output ready latency of two, the bench's receivers were rewritten
+(see bench-ready-latency) and both levels' mutant checks were run again on the restaged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivors
+     - All / control caught
+   * - Slice
+     - 3, the three above
+     - 93.3% / 95%
+   * - Top
+     - 2
+     - 100% / 90%
+
+The slice's survivors are the three accepted above, unchanged. Both top survivors are accepted for
+now, with these reasons:
+
+* ``acc_in_ready`` of the east part beside slice 7 stuck at 1. Only the part beside slice 4 drives
+  the pin. The stuck ready of another part feeds only its own pin-register clock gate and its own
+  place count. The part then also loads its data pin register in cycles without a transfer, but its
+  queue is written from that register only in the cycle after a transfer, which loads the same
+  value in both designs. No sequence at the ports can show it, and the proof was not decided
+  within its minute.
+* ``ra_word_done`` stuck at 1 as the enable of the Ra set word registers in slice 6's ingress. The
+  registers then follow every later row, which shows only if the set write request waits for the
+  scale bank while the next row is already in the pipeline. The round robin grants the row word two
+  cycles before each set request, which hands the turn to the set request, so it waits only when an
+  egress fetch is granted in the cycle between and a reference read requests with it. A probe
+  bound into the bench (a throwaway file, not in the repository) counted the set requests of
+  slice 6 in the workload, back-pressure, holds, formats, refsets, aaaa and resets runs, and the
+  workload and holds runs again with every tile's start moved by 0 to 63 random cycles: 80 to 112
+  requests a run, at most one of them waiting, and none with a row behind it. No run of the
+  bench reaches that phase, so this is an open item for a directed test.
