@@ -24,8 +24,9 @@ look inside the unit, so the probe is compiled only there. ``fp4`` and ``fpedge`
 ``formats`` run with a reset between them, so the bench stays at 12 runs.
 
 The consumers' stop counts went through a function's inout argument, which the sign-off simulator
-did not copy back, so every long stop of the earlier back-pressure runs ended after one cycle.
-They are now kept in an array. The tile rate figure indexed its tiles with a signed 4-bit cast,
+did not keep, so the long stops of the earlier back-pressure run were lost. That run ended at
+cycle 2,308 there and at cycle 5,147 in a four-state simulator. The counts are now kept in an
+array, and both simulators give the holds run the same 8,470 cycles. The tile rate figure indexed its tiles with a signed 4-bit cast,
 which a four-state simulator reads as negative past tile 7.
 
 Results

@@ -364,9 +364,9 @@ module opstage_tb;
     $display("[%s] case %s complete at cycle %0d", test_name, case_name, cycle);
   endtask
 
-  // Consumer patterns, east (0) and west (1). Each keeps its stop count in an
-  // array, because a function's inout argument lost its count in the
-  // sign-off simulator and the long stops ended after one cycle.
+  // Consumer patterns, east (0) and west (1). The stop counts are kept in an
+  // array, because the sign-off simulator lost them when they went through a
+  // function's inout argument, and the long stops were cut short.
   int stall_left [2] = '{0, 0};
 
   function automatic bit consumer_pattern(input int port);
