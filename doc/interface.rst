@@ -142,17 +142,59 @@ Ports
      - Test mode, holds every clock gate open
    * - ``scan_in`` / ``scan_out``
      - in / out
-     - 512
-     - Scan chains. Chains 0 to 95 belong to the top level, chain 96 + 52s + i is chain i of slice s
+     - 532
+     - Scan chains. Chains 0 to 115 belong to the top level, chain 116 + 52s + i is chain i of slice s
 
 Handshakes
 ----------
 
-A beat is transferred at a rising edge of ``clk`` at which valid and ready are both high. A sender
-keeps valid, the data and the side fields unchanged until the beat is transferred. The unit keeps to
-this on ``el_out`` and ``acc_out``, so a beat refused by ready low stays on the pins. A sender may
-leave gaps (valid low) anywhere, inside a tile too. The unit never takes back ready or valid without
-a transfer, except while it enters reset.
+On ``op_in`` and ``acc_in`` a beat is transferred at a rising edge of ``clk`` at which valid and
+ready are both high. The sender keeps valid, the data and the side fields unchanged until the beat is
+transferred, and may leave gaps (valid low) anywhere, inside a tile too. The unit can lower ready in
+any cycle, with or without a transfer.
+
+``el_out`` and ``acc_out`` have a ready latency of two cycles. ``el_out_valid`` can be high in cycle
+t only if ``el_out_ready`` was high in cycle t-2, and a beat is transferred at the end of every cycle
+in which ``el_out_valid`` is high, whatever ``el_out_ready`` is in that cycle. The receiver cannot
+refuse a beat. If it lowers ready in cycle t, beats can still arrive in cycles t and t+1, so it must
+have two places free whenever it lowers ready. The unit can leave gaps while ready is high.
+``acc_out_valid`` and ``acc_out_ready`` follow the same rule. The table shows a receiver that lowers
+ready for two cycles, with ready high from cycle t-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Cycle
+     - t-2
+     - t-1
+     - t
+     - t+1
+     - t+2
+     - t+3
+   * - ``el_out_ready``
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``el_out_valid`` can be
+     - 0 or 1
+     - 0 or 1
+     - 0 or 1
+     - 0 or 1
+     - 0
+     - 0
+   * - Set by ready of cycle
+     - t-4
+     - t-3
+     - t-2
+     - t-1
+     - t
+     - t+1
+
+Valid can rise again in cycle t+4.
 
 An operand tile is 128 beats. Its first beat decides ``op_in_operand`` and ``op_in_format``, and the
 values on later beats are not used. An accumulator tile is 256 beats, and its first beat decides
@@ -410,5 +452,5 @@ Scan
 ----
 
 In shift mode ``clk`` and ``reg_clk`` both run at 100 MHz. ``scan_mode`` holds every clock gate open,
-and ``scan_en`` selects shift. Every flop is on one of the 512 chains, none longer than 300 flops.
+and ``scan_en`` selects shift. Every flop is on one of the 532 chains, none longer than 300 flops.
 Register-port flops on ``reg_clk`` are on chains of their own.
