@@ -73,9 +73,20 @@ the unit leaves to the outside, counted from the mean clock arrival at the unit'
      - 2.5 ns
      - Register port on ``reg_clk``
 
-The ready pins of the two output interfaces reach clock gates inside the unit without a register, so
-their budget is the tightest inside the unit. Keep the outside part of those two paths within the
-budget.
+Every handshake and control pin is sampled by a register beside it, and each data bit by a register
+in the station part level with it, so no pin reaches a clock gate or a ready rule inside the unit.
+Keep the outside part of each path within its budget.
+
+Receivers on el_out and acc_out
+-------------------------------
+
+``el_out_ready`` and ``acc_out_ready`` have a ready latency of two cycles, and every beat that the
+unit presents is taken (the cycle table is in Operand staging unit interface, section Handshakes).
+A receiver that lowers ready in cycle t can still receive beats in cycles t and t+1, so it must keep
+two places free whenever it lowers ready. This replaces the same-cycle rule of the unit's first
+revision, in which a beat refused by ready low stayed on the pins. A receiver built for that rule
+loses up to two beats each time it lowers ready. The tensor array on ``el_out`` and the register
+file path on ``acc_out`` both receive under the new rule.
 
 What the tensor array must do
 -----------------------------
@@ -98,8 +109,8 @@ and read the 96 BIST_RESULT words. A command while tiles are staged or reference
 refused with bist_refused and does not disturb traffic.
 
 For scan, hold ``scan_mode`` high, run both clocks at 100 MHz, and shift with ``scan_en`` high through
-the 512 chains on ``scan_in`` and ``scan_out``. The chain order of each slice and of the top is written
-with the netlist.
+the 532 chains on ``scan_in`` and ``scan_out`` (116 of the top level, 52 of each slice). The chain
+order of each slice and of the top is written with the netlist.
 
 Power
 -----
