@@ -53,7 +53,8 @@ B tiles in the interleaved order of the interface page, so that slice s receives
        and the first failing address
 
 The top holds the west and east pipeline stations, each in eight parts that sit beside their slices,
-the north-south scale broadcast, the BIST controller, the register port and the reset synchronizers.
+the registers beside the handshake and control pins, the north-south scale broadcast, the BIST
+controller and its relays, the register port and the reset synchronizers.
 
 Storage
 ~~~~~~~
@@ -122,25 +123,143 @@ strip's buffer. The running maximum exponent of each of the 16 columns is kept b
 the strip's last write, the readout starts in the next cycle: a word of eight values is read each cycle,
 converted by eight requantizers against the column scales and sent west.
 
-Handshakes between the stations and the slices
-----------------------------------------------
+Handshakes at the pins and the slices
+-------------------------------------
 
 Every slice port is registered inside the slice, and every port faces a station register in the part
 beside it, so no slice-to-top path crosses more than a slice edge and a station strip.
 
-The ``el_out_ready`` and ``acc_out_ready`` pins drive the clock gates of each part's pin registers
-without a register, because a refused beat must stay on the pins in the next cycle. Registered copies
-go to the slices as ``el_hold`` and ``q_hold``. A slice presents at most four more beats after its hold
-input rises. Counting the beat that leaves in the cycle after the last low hold and the one in the
-first cycle of the hold, six beats can arrive while the pin register holds its own, so each egress
-buffer has seven places (the pin register and six entries) and its hold rises once two are taken.
-The ingress queues hold four beats, because the scale word reaches a part two edges after its data.
-No handshake loop holds more than two registers.
+Each handshake and control input that reaches all eight slices is sampled by one register beside the
+pin, at the middle of its edge, and only that register's net runs north and south to the parts. The
+data pins of a lane group stand level with their slice and are captured in the part beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Register
+     - Samples
+     - Feeds
+   * - ``op_taken``
+     - ``op_in_valid`` and ``op_in_ready`` together (a transfer)
+     - The west parts' queue writes and the scale broadcast stages
+   * - ``op_operand``, ``op_format``
+     - ``op_in_operand``, ``op_in_format``
+     - The west parts' queue writes
+   * - ``acc_taken``
+     - ``acc_in_valid`` and ``acc_in_ready``
+     - The east parts' queue writes
+   * - ``acc_control``
+     - ``acc_in_aref``, ``acc_in_bref``, ``acc_in_afree``, ``acc_in_bfree``, ``acc_in_release``
+     - The east parts' queue writes
+   * - ``el_permit``
+     - ``el_out_ready``
+     - The east parts' output pin registers
+   * - ``acc_permit``
+     - ``acc_out_ready``
+     - The west parts' output pin registers
+   * - Data pin register of each part
+     - The part's lane group of ``op_in_data`` or ``acc_in_data``, in every cycle of the part's own
+       ready register
+     - The part's queue, one edge later
+   * - Scale pin register
+     - ``op_in_scale``, in every cycle of the port's ready register
+     - The scale broadcast stages, which take ``op_taken``
+
+A beat taken at edge e waits in the pin registers and is written into its part's queue at e+1,
+together with the registered valid and controls. The data pin registers are enabled by ready
+registers, so no pin reaches a clock gate, and neither a pin nor a pin register enters a ready rule.
+
+Ingress queues
+~~~~~~~~~~~~~~
+
+Each part sets its ingress ready from a count of places: the entries in its queue, one for the ready
+of the last cycle and one for the ready of this cycle, less the entry that leaves at this edge. Ready
+is high in the next cycle when the places are fewer than the queue's depth. A beat is counted for
+every cycle of ready, whether valid was high or not, so the beat in the pin register and the beat
+taken in this cycle always find an entry, also while a hold keeps the queue's head (Design review,
+row R2-1).
+
+An operand beat is written at e+1 and its scale word reaches the part at e+2, so at full rate the
+queue holds two entries at each edge. The places are then 2 + 1 + 1 - 1 = 3, and full rate needs four
+entries. An accumulator beat is written at e+1 and can leave at e+2, so the queue holds one entry at
+each edge and the places are 1 + 1 + 1 - 1 = 2. Full rate needs three entries. With two, the queue
+would pass only two beats in three, 384 cycles an accumulator tile. The bench at commit ef941f5
+measures 128 cycles a tile and 256 an accumulator tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Buffer
+     - Entries
+     - Set by
+   * - Operand queue, each west part
+     - 4
+     - Two entries held at full rate, the pin register and the beat of this cycle
+   * - Accumulator queue, each east part
+     - 3
+     - One entry held at full rate, the pin register and the beat of this cycle
+   * - Egress buffer, each part
+     - 7, hold at 2
+     - One entry taken under a low hold and six beats after it
 
 On the ingress side the slice computes ``op_hold_a`` and ``op_hold_b`` one cycle ahead. Inside a tile
 they stay low. At a tile boundary the one for an operand rises while its next slot or set is in use, and
 the west part keeps the tile's first beat until it falls. ``acc_hold`` rises only at a strip boundary
 while the next buffer is still being read out.
+
+Egress buffers
+~~~~~~~~~~~~~~
+
+``el_permit`` and ``acc_permit`` enable the parts' output pin registers at the edge after they sample
+ready, so a beat is presented in cycle t only if ready was high in cycle t-2. This is the ready
+latency of two that the interface page gives (Operand staging unit interface, section Handshakes).
+Every beat presented is taken, so the output pin register is no place of the buffer.
+
+Each buffer stops its slice with ``el_hold`` (east) or ``q_hold`` (west). Hold is set at an edge and
+the slice registers it at the next, and a slice presents at most four more beats after its hold input
+rises. A hold left low at edge e therefore still lets the slice present six beats: one in the cycle
+after e, one in the first cycle of a hold set at e+1, and the four after that. Hold rises once two
+places are taken, counting the queue and the incoming beat and no beat as leaving, so a low hold
+means at most one entry taken. With ready low at the pins, that entry and the six beats need seven
+entries. The level of two lets one beat wait in a buffer without raising hold. The hold rule reads
+neither a pin nor a permit register.
+
+Pin-to-part budget
+~~~~~~~~~~~~~~~~~~
+
+The net of each pin register runs from the middle of its edge up to 450 um north or south, on M6 and
+M7 along the station strip and over the slices, to the clock gates and queue writes of the farthest
+part, and it has one cycle. The estimate below leaves about 520 ps for the repeated wire and the
+fan-out. The figures of the last column are to be measured on the routed top of the restaged
+handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Item
+     - Estimate (ps)
+     - Routed top (ps)
+   * - Clock period
+     - 740.7
+     - 740.7
+   * - Setup uncertainty
+     - 25
+     - 25
+   * - Derates, 5% on cells and nets
+     - about 65
+     - to be measured on the routed top
+   * - Clock-to-output of the pin register
+     - about 50
+     - to be measured on the routed top
+   * - Setup of the part's clock gate and its earlier clock
+     - about 80
+     - to be measured on the routed top
+   * - Left for 450 um of repeated M7 wire and the fan-out
+     - about 520
+     - to be measured on the routed top
 
 Clocks and resets
 -----------------
@@ -241,18 +360,76 @@ in the plan's proportions (57.7, 26.5 and 41.5 um).
      - Rescale, maximum tracking, requantize, east pins
 
 The top is 16 + 217.62 + 16 = 249.64 um wide and 30 + 8 x 108.81 + 8 x 10 = 980.64 um tall, 3.93
-times as tall as wide. A 30 um band on the north edge holds the register port,
-the BIST controller, the reset synchronizers, the clock entry and the scan pins. Below it the slices
-stand in one column with 10 um channels between them. The west and east stations each fill a 16 um
-strip, wide enough for tap cells in every row. The channels are 10 um, inside the 12 um that the
-plan allows. The pins that reach every slice sit at the middle of their edges: the valid and
+times as tall as wide. A 30 um band on the north edge holds the register port with its own
+synchronizers, the BIST controller, the clock entry and the scan pins. Below it the slices stand in
+one column with 10 um channels between them, and the core reset synchronizer stands in the channel
+at the middle of the height. The west and east stations each fill a 16 um strip, wide enough for
+tap cells in every row. The channels are 10 um, inside the 12 um that the plan allows. The pins that
+reach every slice sit at the middle of their edges, each with its register beside it: the valid and
 ready pins, the other control bits and ``op_in_scale``, which the scale broadcast takes north and
-south from there. Their nets are routed on M6 and M7, because only about 290 ps remain from the
-pin to the clock gates of the farthest part. Each slice's share of a data bus stands level with
-that slice, in the order of the slice pins it serves.
+south from there. The registers' nets are routed on M6 and M7 to the parts of all eight slices
+within one cycle (see the pin-to-part budget above). Each slice's share of a data bus stands level
+with that slice, in the order of the slice pins it serves.
 
 Slices route on M1 to M6 and bring their power up as M6 straps. The top routes signals on M1 to M7,
 with M7 running north and south over the slices, and carries power on M7 to M9.
+
+Relays across the height
+------------------------
+
+The core reset, the BIST wires and the station flags cross the height of the top in hops of about
+two slices (about 240 um at the slice pitch of 118.81 um), each ending in a relay register. The
+synchronizer and the relays stand at the middle of the width in the channels below, where they are
+fixed for global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - Stage
+     - Place
+     - Carries
+   * - Core reset synchronizer
+     - Channel between slices 3 and 4
+     - ``rst_n``, two stages
+   * - Middle relay
+     - Channel between slices 3 and 4
+     - The BIST wires out, the results and flags of both halves back
+   * - North relay
+     - Channel between slices 1 and 2
+     - The reset to the north band, the BIST wires between the controller and the middle relay
+   * - Half relay, north
+     - Channel between slices 1 and 2
+     - The reset and BIST wires of slices 0 to 3, their results and flags back
+   * - Half relay, south
+     - Channel between slices 5 and 6
+     - The reset and BIST wires of slices 4 to 7, their results and flags back
+   * - BIST stage (``opstage_bist_local``)
+     - Beside each slice
+     - The slice's start and macro select, its results back
+
+The reset tree keeps the depth of the first revision. The synchronizer's two stages, one relay (the
+north relay for the north band, a half relay for each half), a leaf register in the north band or
+beside each slice, and the last register in each part, slice or north band block make five edges
+from the pin to the reset of every core register. The ports' ready and valid registers clear at the
+sixth edge, which is the interface's bound of 6 cycles from ``rst_n`` falling to closed ports.
+
+The BIST controller stays in the north band. Its word (block, macro select and the eight starts)
+goes out through the north relay, the middle relay, the half relay and the stage beside the slice,
+four stages. Each slice's busy, refused, done, fail flag and first failing address come back through
+the same four. Each half relay also combines the idle and error flags of its four slices' station
+parts, and the middle relay joins the two halves into the unit's idle flag and the flag that sets
+``ref_error``.
+
+The relays set two counts of the BIST controller:
+
+* Settle, 14 cycles for each macro selected while the results are collected: six cycles, and eight
+  more for the four stages of the select going out and the four of the result coming back.
+* Drain, 16 cycles from closing the ports to the decision to start. Ready falls five edges after the
+  controller closes the ports (four relay stages and the part's ready register). A beat taken at
+  that edge waits one edge in the pin registers and takes five more to reach the slices. The idle
+  flags take four edges to come back (the part's flag, the half relay, the middle relay and the
+  north relay), and the controller decides at the next edge.
 
 Power
 -----
@@ -273,13 +450,17 @@ Scan and BIST
 -------------
 
 Every flop is a scan flop, on chains of at most 300 flops that are stitched by location inside each
-slice and at the top. A slice holds about 13,200 flops (the plan estimated 7,400), so it needs at least 45 chains and has 52. The top holds
-about 25,000 flops (its station buffers are sized from the handshake loop, below), so it needs at
-least 84 chains and has 96. The north edge therefore carries 512 scan inputs and as many outputs. Register-port flops form their own chains on ``reg_clk``, and no chain ends on a
-synchronizer's first stage.
+slice and at the top. A slice holds about 13,200 flops (the plan estimated 7,400), so it needs at
+least 45 chains and has 52. The top holds 32,705 flops (synthesis at commit ef941f5), most of them in
+the station parts' pin registers, queues and egress buffers (see the handshake section), so it needs
+at least 110 chains and has 116, about 282 flops a chain. The north edge therefore carries
+116 + 8 x 52 = 532 scan inputs and as many outputs. Register-port flops form their own chains on
+``reg_clk``, and no chain ends on a synchronizer's first stage.
 
 The March C- run takes ten operations on each of 128 addresses, 1,280 cycles a background, so two
-backgrounds and the collection of 96 results stay well inside the 20,000-cycle target.
+backgrounds and the collection of 96 results stay well inside the 20,000-cycle target. The bench at
+commit ef941f5 measures 2,764 cycles for a run on all 96 macros, with the settle and drain counts
+of the relays (see Relays across the height).
 
 Size
 ----
