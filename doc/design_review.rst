@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete
 cases through it. Each row below is a fault shown with a failing case, the fix that the specification
 now carries, and the test or run that covers it. Rows 16 and 17 came from a second reading of the plan.
+Rows R2-1 to R2-3 were found in the top's second revision, which puts a register beside every
+handshake and control pin, and their fixes are in commit ef941f5.
 Bench runs are named by their plusargs (``+test=NAME``), and layout runs by their record in runs/.
 
 .. list-table::
@@ -20,11 +22,15 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - ``el_out_ready`` low for one cycle reached the station parts only through two registers, so the
        refused beat left the pins and the tile arrived a row short. ``acc_out_ready`` failed the same way.
      - The ready pin drives each station part's clock gate directly. Registered copies stop the
-       slices, and a buffer sized from the loop latency holds the beats in flight.
+       slices, and a buffer sized from the loop latency holds the beats in flight. The second
+       revision replaces this fix with a ready latency of two: each ready pin is sampled by a
+       register beside it, every beat presented is taken, and the receiver keeps two places
+       (egress buffers of seven entries, hold at two).
      - ``+test=backpressure`` (random and long stalls on both output ports, every beat checked).
        Slow-corner slack of the ready paths in the first placed top. Routed top (top-signoff-3):
        the ready pins' paths to the station parts miss setup at the slow corner (``acc_out_ready``
-       -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open.
+       -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open. At commit ef941f5
+       ``+test=backpressure`` fails until the bench's receivers follow the ready latency of two.
    * - 2
      - high
      - A, A, B, B with a long tensor-array latency: tile i+2 rewrote Ra while the accumulator tile of
@@ -129,3 +135,36 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - The march starts only when no tile is staged and no set is in use. Otherwise the command is
        refused with ``bist_refused`` and traffic goes on. The sets are unwritten after the march.
      - ``+test=bist`` (refused command with traffic continuing)
+   * - R2-1
+     - high
+     - ``acc_hold`` rises at a strip boundary while the tensor array sends every cycle. With a pin
+       register in front of the two-entry accumulator queue and the ready rule unchanged, a third
+       beat overwrites the held strip's first beat. The operand queue loses a tile's first beat the
+       same way under ``op_hold_a`` or ``op_hold_b``.
+     - Every ingress ready rule counts the pin register and a beat for each cycle of ready. The
+       operand queue keeps four entries and the accumulator queue gets a third.
+     - To be run: the bench with ``op_hold_a``, ``op_hold_b`` and ``acc_hold`` raised under
+       full-rate senders on both inputs, every beat checked and ``FIGURE acc_tile_cycles`` still
+       256. ``+test=workload`` in the bench at commit ef941f5 gives 128 cycles a tile and 256 an
+       accumulator tile.
+   * - R2-2
+     - medium
+     - The reset synchronizer and the BIST controller in the north band put a register beside
+       slice 7 at least 831 um away. Two hops of about 415 um fail at the slow corner (BIST status
+       registers -37.3 ps, ``reset_middle`` -75.0 ps in top-signoff-3), and four hops would break
+       the reset bound.
+     - The core reset synchronizer and the BIST middle relay stand at the middle of the height,
+       with a north relay and one relay a half, so every hop is about two slices and the reset tree
+       keeps its depth. The BIST settle and drain counts are recounted (14 and 16 cycles).
+     - To be run: slow-corner setup of every reset and BIST stage in the routed top of the second
+       revision, and the reset runs that check the cycle bound on it (``xcheck`` for the 6 cycles
+       to closed ports, ``+test=resets`` for no beat lost across ``rst_n``). The bench at commit
+       ef941f5 gives 2,764 cycles for a BIST run.
+   * - R2-3
+     - medium
+     - The pin registers add about 3,000 flops and the deeper queues about 2,100 more, so 96 top
+       chains would average 297 to 319 flops against the limit of 300.
+     - Chains recounted: 116 top chains for the 32,705 top flops of synthesis at commit ef941f5,
+       532 scan ports.
+     - To be run on the routed top of the second revision: the layout check of chain lengths
+       (``make check-layout``) and the scan shift simulation (``make scan-sim``).
