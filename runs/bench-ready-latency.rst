@@ -84,6 +84,7 @@ Each new check failed once on a bad input, run by hand and not kept in the bench
 Open
 ----
 
-The interface document still describes the earlier handshake, in which a refused beat stays on
-the pins, and 512 scan ports where the RTL now has 532. Mutant ``ra_word_done`` in slice 6 has no
-test that reaches it. Netlist runs of the new bench were not made.
+Mutant ``ra_word_done`` in slice 6 has no test that reaches it. Netlist runs of the new bench
+(gate simulation) and the scan benches on the 532-bit ports of a routed top were not made. The
+scan benches take their width from the netlist's port in a constant expression, which the
+four-state simulator accepts with a warning and Verilator refuses.
