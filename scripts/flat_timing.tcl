@@ -82,10 +82,67 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
+# Mark the clock gates' enable pins don't care before the constraints hold them
+# The timer drops the ASAP7 gate's unconditional clock arc when ENA or SE is held at 1, because
+# a conditional arc then applies, and those arcs carry only the falling edge. Every register
+# behind a gate would lose its clock in shift, where scan_mode holds SE at 1. A don't-care pin
+# keeps the unconditional arc. This must come before the constraints, whose port budgets take
+# the mean clock arrival of the registers.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gate_pins [get_pins -quiet -of_objects $clock_gates -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+if {[llength $gate_pins] != 2 * [llength $clock_gates]} {
+  error "flat: $session found [llength $gate_pins] enable pins on [llength $clock_gates] clock gates"
+}
+if {[llength $gate_pins] > 0} {
+  set_logic_dc $gate_pins
+}
+
 # Read the constraints on the built trees
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $::env(FLAT_SDC)
+
+# Settle each clock gate by the values that the constraints hold at its enable pins
+# A gate held open keeps the clock, and its enable checks are disabled as the constant had them.
+# A gate held closed gets its zeros back, so the clock stops there.
+proc held_value {pin} {
+  set value [sta::pin_case_logic_value $pin]
+  if {$value ne "X"} {
+    return $value
+  }
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver]} {
+      set value [sta::pin_sim_logic_value $other]
+    }
+  }
+  $iterator finish
+  return $value
+}
+
+set open_gates {}
+set closed_pins {}
+foreach gate $clock_gates {
+  set pins [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+  set values [lmap pin $pins {held_value $pin}]
+  if {1 in $values} {
+    lappend open_gates $gate
+  } elseif {$values eq {0 0}} {
+    lappend closed_pins {*}$pins
+  }
+}
+if {[llength $open_gates] > 0} {
+  set_disable_timing -from CLK -to ENA $open_gates
+  set_disable_timing -from CLK -to SE $open_gates
+}
+if {[llength $closed_pins] > 0} {
+  set_logic_zero $closed_pins
+}
+figure clock_gates [llength $clock_gates]
+figure clock_gates_held_open [llength $open_gates]
+figure clock_gates_held_closed [expr {[llength $closed_pins] / 2}]
+progress "[llength $clock_gates] clock gates, [llength $open_gates] held open, [expr {[llength $closed_pins] / 2}] held closed"
 
 # Propagate only the clocks that the constraints left ideal
 # Propagating a clock again makes the timer redo every delay, which takes minutes at this size.
