@@ -134,15 +134,27 @@ def main():
                 judge(figures, name + "_worst_setup_ps", f"at least {args.macro_margin:g}",
                       lambda value: value >= args.macro_margin)
                 show(figures, name + "_worst_pin")
-        # A register that the rising clock does not reach is not timed in this mode
-        for group in ("top", "slice", "sram"):
-            name = prefix + f"clock_{group}"
-            sinks = number(figures.get(name + "_sinks"))
-            show(figures, name + "_sinks")
-            judge(figures, name + "_timed_sinks", "all sinks, more than 0",
-                  lambda value: value > 0 and value == sinks)
+        # A register that its clock edge does not reach is not timed in this mode
+        show(figures, prefix + "clock_gates")
+        show(figures, prefix + "clock_gates_held_open")
+        show(figures, prefix + "clock_gates_held_closed")
+        totals = [0, 0]
+        for level in ("top", "slice", "sram"):
+            name = prefix + f"register_clock_pins_{level}"
+            pins = number(figures.get(name))
+            timed = number(figures.get(name + "_timed"))
+            if pins is None or timed is None:
+                report(name, "missing", "all timed, more than 0", False)
+                totals = None
+                continue
+            report(name, f"{timed:.0f} of {pins:.0f} timed", "all timed, more than 0", 0 < pins == timed)
+            if totals is not None:
+                totals = [totals[0] + timed, totals[1] + pins]
+        if totals is not None:
+            report(prefix + "register_clock_pins", f"{totals[0]:.0f} of {totals[1]:.0f} timed")
+        for level in ("top", "slice", "sram"):
             for figure in ("arrival_mean_ps", "arrival_min_ps", "arrival_max_ps", "skew_ps"):
-                show(figures, name + "_" + figure)
+                show(figures, prefix + f"clock_{level}_{figure}")
         show(figures, prefix + "runtime_s")
 
     # Layout of each level

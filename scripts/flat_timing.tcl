@@ -261,40 +261,66 @@ if {$mode eq "func" && $corner eq "slow"} {
   progress "SRAM input slack reported"
 }
 
-# Measure clock arrival at each level's registers and at the SRAMs
-# The arrival is the late one of the rising edge, so a level's skew here is the spread of its registers.
-# A sink that the rising edge does not reach is listed, since none of its paths is timed in this mode.
-set untimed [open $out/untimed_clock_pins.rpt w]
-proc arrivals {pins} {
-  set values {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend values $arrival
-    } else {
-      puts $::untimed [get_full_name $pin]
-    }
+# Count the register clock pins that a clock edge reaches
+# Every register counts, on either clock, and its edge is the one under which the timer lists it.
+# A pin that no clock edge reaches is listed, since none of its register's paths is timed in this mode.
+set edges [dict create]
+foreach edge {rise fall} {
+  foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+    dict lappend edges $pin $edge
   }
-  return $values
+}
+set core_rising [dict create]
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set core_rising $pin 1
 }
 
-set register_pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
-set groups [dict create top {} slice {}]
-foreach pin $register_pins {
+set untimed [open $out/untimed_clock_pins.rpt w]
+set counts [dict create]
+set arrivals [dict create top {} slice {} sram {}]
+foreach level {top slice sram} {
+  dict set counts $level [dict create pins 0 timed 0]
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
   if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set level sram
+  } elseif {[string match u_slice*/* $name]} {
+    set level slice
+  } else {
+    set level top
+  }
+  dict update counts $level count {
+    dict incr count pins
+  }
+  set pin_edges [expr {[dict exists $edges $pin] ? [dict get $edges $pin] : {}}]
+  set timed [expr {[llength $pin_edges] > 0}]
+  foreach edge $pin_edges {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+      set timed 0
+    }
+  }
+  if {!$timed} {
+    puts $untimed "$level $name"
     continue
   }
-  if {[string match u_slice*/* [get_full_name $pin]]} {
-    dict lappend groups slice $pin
-  } else {
-    dict lappend groups top $pin
+  dict update counts $level count {
+    dict incr count timed
+  }
+  if {[dict exists $core_rising $pin]} {
+    dict lappend arrivals $level [get_property $pin arrival_max_rise]
   }
 }
-dict set groups sram [get_pins -of_objects $sram_instances -filter "lib_pin_name == clk"]
-dict for {group pins} $groups {
-  set values [arrivals $pins]
-  figure clock_${group}_sinks [llength $pins]
-  figure clock_${group}_timed_sinks [llength $values]
+close $untimed
+dict for {level count} $counts {
+  figure register_clock_pins_$level [dict get $count pins]
+  figure register_clock_pins_${level}_timed [dict get $count timed]
+}
+
+# Measure the rising edge of the core clock at each level's registers and at the SRAMs
+# The arrival is the late one, so a level's skew here is the spread of its registers.
+dict for {group values} $arrivals {
   if {[llength $values] == 0} {
     figure clock_${group}_arrival_mean_ps none
     continue
@@ -306,7 +332,6 @@ dict for {group pins} $groups {
   figure clock_${group}_arrival_max_ps [format %.2f $high]
   figure clock_${group}_skew_ps [format %.2f [expr {$high - $low}]]
 }
-close $untimed
 report_clock_skew -digits 2 > $out/clock_skew.rpt
 report_clock_latency -digits 2 >> $out/clock_skew.rpt
 progress "clock arrival measured"
