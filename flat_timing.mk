@@ -103,7 +103,9 @@ $(eval $(call flat_layout,top,$(TOP_DEF),$(MACRO_LEFS) $(SLICE_LEF)))
 
 # Show the checks failing on bad inputs
 # The first run lacks the slice parasitics. The second times the functional mode at the slow corner
-# with the core clock 200 ps faster, which must take the SRAM inputs below their margin.
+# with the core clock 200 ps faster, which must take the SRAM inputs below their margin. The third
+# times shift at the slow corner with one clock gate of the top held closed at its enable pins,
+# which must leave the registers behind it untimed.
 FLAT_BAD_DIR    = $(FLAT_DIR)/bad
 FLAT_BAD_PERIOD = 540.7
 
@@ -128,5 +130,19 @@ flat-timing-bad:
 	  grep -E "macro_.*_worst_setup_ps|setup_wns_ps|flat-timing$$" $(FLAT_BAD_DIR)/tight.out; \
 	  test $$status -ne 0 && tail -1 $(FLAT_BAD_DIR)/tight/summary.txt | grep -qx "FAIL: flat-timing" \
 	  && grep -q "macro_wd_in_worst_setup_ps .*FAIL" $(FLAT_BAD_DIR)/tight/summary.txt \
-	  && echo "PASS: flat-timing-bad, the missing SPEF and the SRAM inputs under their margin were both caught" \
 	  || { echo "FAIL: flat-timing-bad, the tightened clock was not caught at the SRAM inputs"; exit 1; }
+	@echo "flat-timing-bad: shift run with one clock gate of the top held closed"
+	@{ cat $(FLAT_SDC); \
+	  echo '# Hold the first clock gate of the top closed'; \
+	  echo 'set_case_analysis 0 [get_pins -of_objects [lindex [get_cells -filter "ref_name =~ ICG*"] 0] -filter "lib_pin_name == ENA || lib_pin_name == SE"]'; \
+	} > $(FLAT_BAD_DIR)/closed.sdc
+	@$(MAKE) --no-print-directory flat-shift_slow FLAT_DIR=$(FLAT_BAD_DIR)/closed FLAT_SDC=$(FLAT_BAD_DIR)/closed.sdc \
+	  JOINED_SPEF=$(if $(TOP_SPEF),$(FLAT_BAD_DIR)/tight/opstage_joined.spef) FLAT_THREADS=$$(( $(FLAT_JOBS) * $(FLAT_THREADS) ))
+	@$(FLAT_SUMMARY) --dir $(FLAT_BAD_DIR)/closed --summary $(FLAT_BAD_DIR)/closed/summary.txt --sessions shift_slow --levels \
+	  > $(FLAT_BAD_DIR)/closed.out 2>&1; status=$$?; \
+	  grep -E "clock_gates|register_clock_pins|flat-timing$$" $(FLAT_BAD_DIR)/closed.out; \
+	  test $$status -ne 0 && tail -1 $(FLAT_BAD_DIR)/closed/summary.txt | grep -qx "FAIL: flat-timing" \
+	  && grep -q "clock_gates_held_closed 1$$" $(FLAT_BAD_DIR)/closed/summary.txt \
+	  && grep -q "register_clock_pins_top .*FAIL" $(FLAT_BAD_DIR)/closed/summary.txt \
+	  && echo "PASS: flat-timing-bad, the missing SPEF, the SRAM inputs under their margin and the untimed registers were all caught" \
+	  || { echo "FAIL: flat-timing-bad, the registers behind the closed clock gate were not caught"; exit 1; }
