@@ -237,6 +237,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 0 beyond a stock block's classes (495 of 2,475 windows)
      - 84.6% (31.8% outside the slices)
+   * - flat-timing-4
+     - both, flat
+     - flat timing, routed, every register clock pin timed
+     - -122.1
+     - -31,602 (2,141 ends)
+     - +9.4 (fast)
+     - 0
+     - not run
+     - 84.6% (31.8% outside the slices)
 
 Records
 -------
@@ -268,3 +277,4 @@ Records
    landing-trial-7
    flat-timing-3
    top-signoff-3
+   flat-timing-4
