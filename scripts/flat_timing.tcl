@@ -82,10 +82,67 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
+# Mark the clock gates' enable pins don't care before the constraints hold them
+# The timer drops the ASAP7 gate's unconditional clock arc when ENA or SE is held at 1, because
+# a conditional arc then applies, and those arcs carry only the falling edge. Every register
+# behind a gate would lose its clock in shift, where scan_mode holds SE at 1. A don't-care pin
+# keeps the unconditional arc. This must come before the constraints, whose port budgets take
+# the mean clock arrival of the registers.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gate_pins [get_pins -quiet -of_objects $clock_gates -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+if {[llength $gate_pins] != 2 * [llength $clock_gates]} {
+  error "flat: $session found [llength $gate_pins] enable pins on [llength $clock_gates] clock gates"
+}
+if {[llength $gate_pins] > 0} {
+  set_logic_dc $gate_pins
+}
+
 # Read the constraints on the built trees
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $::env(FLAT_SDC)
+
+# Settle each clock gate by the values that the constraints hold at its enable pins
+# A gate held open keeps the clock, and its enable checks are disabled as the constant had them.
+# A gate held closed gets its zeros back, so the clock stops there.
+proc held_value {pin} {
+  set value [sta::pin_case_logic_value $pin]
+  if {$value ne "X"} {
+    return $value
+  }
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver]} {
+      set value [sta::pin_sim_logic_value $other]
+    }
+  }
+  $iterator finish
+  return $value
+}
+
+set open_gates {}
+set closed_pins {}
+foreach gate $clock_gates {
+  set pins [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+  set values [lmap pin $pins {held_value $pin}]
+  if {1 in $values} {
+    lappend open_gates $gate
+  } elseif {$values eq {0 0}} {
+    lappend closed_pins {*}$pins
+  }
+}
+if {[llength $open_gates] > 0} {
+  set_disable_timing -from CLK -to ENA $open_gates
+  set_disable_timing -from CLK -to SE $open_gates
+}
+if {[llength $closed_pins] > 0} {
+  set_logic_zero $closed_pins
+}
+figure clock_gates [llength $clock_gates]
+figure clock_gates_held_open [llength $open_gates]
+figure clock_gates_held_closed [expr {[llength $closed_pins] / 2}]
+progress "[llength $clock_gates] clock gates, [llength $open_gates] held open, [expr {[llength $closed_pins] / 2}] held closed"
 
 # Propagate only the clocks that the constraints left ideal
 # Propagating a clock again makes the timer redo every delay, which takes minutes at this size.
@@ -204,40 +261,66 @@ if {$mode eq "func" && $corner eq "slow"} {
   progress "SRAM input slack reported"
 }
 
-# Measure clock arrival at each level's registers and at the SRAMs
-# The arrival is the late one of the rising edge, so a level's skew here is the spread of its registers.
-# A sink that the rising edge does not reach is listed, since none of its paths is timed in this mode.
-set untimed [open $out/untimed_clock_pins.rpt w]
-proc arrivals {pins} {
-  set values {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend values $arrival
-    } else {
-      puts $::untimed [get_full_name $pin]
-    }
+# Count the register clock pins that a clock edge reaches
+# Every register counts, on either clock, and its edge is the one under which the timer lists it.
+# A pin that no clock edge reaches is listed, since none of its register's paths is timed in this mode.
+set edges [dict create]
+foreach edge {rise fall} {
+  foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+    dict lappend edges $pin $edge
   }
-  return $values
+}
+set core_rising [dict create]
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set core_rising $pin 1
 }
 
-set register_pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
-set groups [dict create top {} slice {}]
-foreach pin $register_pins {
+set untimed [open $out/untimed_clock_pins.rpt w]
+set counts [dict create]
+set arrivals [dict create top {} slice {} sram {}]
+foreach level {top slice sram} {
+  dict set counts $level [dict create pins 0 timed 0]
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
   if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set level sram
+  } elseif {[string match u_slice*/* $name]} {
+    set level slice
+  } else {
+    set level top
+  }
+  dict update counts $level count {
+    dict incr count pins
+  }
+  set pin_edges [expr {[dict exists $edges $pin] ? [dict get $edges $pin] : {}}]
+  set timed [expr {[llength $pin_edges] > 0}]
+  foreach edge $pin_edges {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+      set timed 0
+    }
+  }
+  if {!$timed} {
+    puts $untimed "$level $name"
     continue
   }
-  if {[string match u_slice*/* [get_full_name $pin]]} {
-    dict lappend groups slice $pin
-  } else {
-    dict lappend groups top $pin
+  dict update counts $level count {
+    dict incr count timed
+  }
+  if {[dict exists $core_rising $pin]} {
+    dict lappend arrivals $level [get_property $pin arrival_max_rise]
   }
 }
-dict set groups sram [get_pins -of_objects $sram_instances -filter "lib_pin_name == clk"]
-dict for {group pins} $groups {
-  set values [arrivals $pins]
-  figure clock_${group}_sinks [llength $pins]
-  figure clock_${group}_timed_sinks [llength $values]
+close $untimed
+dict for {level count} $counts {
+  figure register_clock_pins_$level [dict get $count pins]
+  figure register_clock_pins_${level}_timed [dict get $count timed]
+}
+
+# Measure the rising edge of the core clock at each level's registers and at the SRAMs
+# The arrival is the late one, so a level's skew here is the spread of its registers.
+dict for {group values} $arrivals {
   if {[llength $values] == 0} {
     figure clock_${group}_arrival_mean_ps none
     continue
@@ -249,7 +332,6 @@ dict for {group pins} $groups {
   figure clock_${group}_arrival_max_ps [format %.2f $high]
   figure clock_${group}_skew_ps [format %.2f [expr {$high - $low}]]
 }
-close $untimed
 report_clock_skew -digits 2 > $out/clock_skew.rpt
 report_clock_latency -digits 2 >> $out/clock_skew.rpt
 progress "clock arrival measured"
