@@ -76,3 +76,81 @@ proc repair_hold {margin} {
   }
   set_dont_use $delay_cells
 }
+
+# Take out the hold cells that failing setup paths carry beyond their hold need
+# Setup repair keeps the delay cells that an earlier hold repair put in, even where the clock
+# tree has since moved the launch later: on the restaged top the registers that drive slice
+# 2's acc_out pins held three delay cells each with 63 ps of hold slack left at the fast
+# corner, and missed setup by up to 31 ps. On each path that misses setup at the slow corner,
+# the delay cells that drive one load each are taken out, in path order, while the endpoint's
+# worst hold slack over the functional and shift modes stays above the margin.
+proc drop_spare_hold_cells {margin} {
+  set mode $::constraint_mode
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path_end endpoint]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set output [get_pins -of_objects $inst -filter "direction==output"]
+      if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]] == 1} {
+        dict lappend cells [get_full_name $end] [get_full_name $inst]
+      }
+    }
+  }
+
+  # Worst hold slack of each endpoint and the fast delay of each of its cells
+  set hold [dict create]
+  set delay [dict create]
+  foreach check_mode [lsort -unique [list $mode func shift]] {
+    read_mode_constraints $check_mode
+    dict for {end names} $cells {
+      set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to $end] 0]
+      set slack [get_property $path_end slack]
+      if {![dict exists $hold $end] || $slack < [dict get $hold $end]} {
+        dict set hold $end $slack
+      }
+      set arrivals [dict create]
+      foreach point [get_property $path_end points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      foreach name $names {
+        set in "$name/A"
+        set out "$name/Y"
+        if {[dict exists $arrivals $in] && [dict exists $arrivals $out]} {
+          set cell_delay [expr {[dict get $arrivals $out] - [dict get $arrivals $in]}]
+          if {![dict exists $delay $name] || $cell_delay > [dict get $delay $name]} {
+            dict set delay $name $cell_delay
+          }
+        }
+      }
+    }
+  }
+  read_mode_constraints $mode
+
+  # Take cells out while the hold slack allows
+  set dropped {}
+  dict for {end names} $cells {
+    set left [dict get $hold $end]
+    foreach name $names {
+      if {![dict exists $delay $name]} {
+        continue
+      }
+      set cell_delay [dict get $delay $name]
+      if {$left - $cell_delay >= $margin} {
+        lappend dropped $name
+        set left [expr {$left - $cell_delay}]
+      }
+    }
+  }
+  set dropped [lsort -unique $dropped]
+  puts "hold: [llength $dropped] delay cells taken off [dict size $cells] paths that miss setup"
+  if {[llength $dropped] > 0} {
+    # remove_buffers with no names takes out every buffer, so it is called only with some
+    remove_buffers {*}$dropped
+  }
+  return [llength $dropped]
+}

@@ -218,6 +218,9 @@ if {$step eq "global"} {
   read_mode_constraints shift
   repair_hold 10
   read_mode_constraints func
+  if {$design eq "opstage"} {
+    drop_spare_hold_cells 10
+  }
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
