@@ -74,10 +74,10 @@ puts "cts: [llength $macros] macro and [llength $blocks] block clock pins taken 
 # At the top, clock gates may be copied, so that each copy clocks its registers without a tree
 # below it and sits as late as they do (the gates of the west station's pin registers were
 # clocked 120 ps ahead of the registers' mean, which their enables from the pins paid for).
-# The tree stays of RVT buffers: an LVT tree brought the registers to 585 ps at the slow
-# corner, while the southmost slices' clock pins, 930 um from the clock pin, could not be
-# reached before 420 to 435 ps, which with their 230 ps of latency left them 65 to 80 ps
-# behind the registers, and hold repair then stopped at its limit of 17,800 buffers.
+# The tree stays of RVT buffers: with the clock pin on the north edge, an LVT tree brought the
+# registers to 585 ps at the slow corner, while the southmost slices' clock pins, 930 um away,
+# could not be reached before 420 to 435 ps, which with their 230 ps of latency left them 65 to
+# 80 ps behind the registers, and hold repair then stopped at its limit of 17,800 buffers.
 set tree_options {}
 set clone_gates 0
 if {[llength $hard_blocks] > 0} {
@@ -182,6 +182,16 @@ if {[llength $blocks] > 0} {
       lappend nodes [list [$output getNet] $arrival $x $y]
     }
   }
+
+  # Count the clock pin's own net as a node too
+  # A chain from there skips the root buffer, about 30 ps at the slow corner, which the
+  # farthest slice needs: hung on the root net, u_slice0 came 34 ps behind the registers.
+  lassign [clock_arrival [get_ports clk] slow] count arrival
+  if {$count > 0} {
+    set pin_box [[$block findBTerm clk] getBBox]
+    lappend nodes [list $clock_net $arrival \
+      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  }
   puts [format "cts: %d tree nodes, registers at %.1f ps mean" [llength $nodes] $registers_at]
 
   # Middle of a block's clock pin on its outer edge, in database units
@@ -257,8 +267,7 @@ if {[llength $blocks] > 0} {
   # Hang each block, measure its clock pin, and hang a late one again
   # The first estimate takes 0.45 ps a micron. A block that comes more than 10 ps late is hung
   # again with the time a micron that its own chain took, at most twice, since buffers can only
-  # delay. (The southmost slice's pin lies 930 um from the clock pin, and its first chain of
-  # 360 um took 0.69 ps a micron.)
+  # delay. (One first chain of 360 um took 0.69 ps a micron.)
   set goal [expr {$registers_at - [block_latency slow]}]
   set hangs [dict create]
   set index 0

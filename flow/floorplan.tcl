@@ -231,9 +231,15 @@ if {$design eq "opstage_slice"} {
     acc_out_valid acc_out_ready acc_out_last}]
   set east_middle  [ports {el_out_valid el_out_ready el_out_operand el_out_format el_out_last el_out_ref*
     acc_in_valid acc_in_ready acc_in_aref* acc_in_bref* acc_in_afree acc_in_bfree acc_in_release}]
-  set west_ports   [ports {op_in_* acc_out_*}]
+  set west_ports   [ports {op_in_* acc_out_* clk}]
   set east_ports   [ports {el_out_* acc_in_*}]
-  set north_ports  [ports {reg_* clk rst_n scan_*}]
+  set north_ports  [ports {reg_* rst_n scan_*}]
+
+  # Take the clock in at the middle of the west edge
+  # From there the farthest slice clock pin lies 585 um away, against 862 um from the middle of
+  # the north edge, and the tree reaches the top's registers and the slices sooner. The clock
+  # joins the middle of the handshake pins, so that it keeps their pitch.
+  set west_middle  [linsert $west_middle [expr {[llength $west_middle] / 2}] clk]
   set hor_layers   {M4 M6}
   set ver_layers   {M5 M7}
 }
@@ -364,9 +370,13 @@ set held [dict create]
 foreach name $placed {
   dict set held $name 1
 }
-set_io_pin_constraint -pin_names [ports {clk scan_en scan_mode}] -region top:[expr {$width / 2 - 3}]-[expr {$width / 2 + 3}]
+set north_middle [ports {clk scan_en scan_mode}]
+if {$design eq "opstage"} {
+  set north_middle [ports {scan_en scan_mode}]
+}
+set_io_pin_constraint -pin_names $north_middle -region top:[expr {$width / 2 - 3}]-[expr {$width / 2 + 3}]
 foreach edge {top left right} names [list $north_ports $west_ports $east_ports] {
-  set free [lmap name $names {if {[dict exists $held $name] || $name in {clk scan_en scan_mode}} continue; set name}]
+  set free [lmap name $names {if {[dict exists $held $name] || $name in $north_middle} continue; set name}]
   if {[llength $free] > 0} {
     set_io_pin_constraint -pin_names $free -region $edge:*
   }

@@ -22,9 +22,9 @@ PIN_SIDES = {
         ("north", ["clk", "rst_n", "scan_*", "bist_*"]),
     ],
     "opstage": [
-        ("west", ["op_in_*", "acc_out_*"]),
+        ("west", ["op_in_*", "acc_out_*", "clk"]),
         ("east", ["el_out_*", "acc_in_*"]),
-        ("north", ["clk", "rst_n", "reg_*", "scan_*"]),
+        ("north", ["rst_n", "reg_*", "scan_*"]),
     ],
 }
 
@@ -32,7 +32,7 @@ MIDDLE_PINS = {
     "opstage_slice": ["op_valid", "op_hold_a", "op_hold_b", "q_valid", "q_hold",
                       "el_valid", "el_hold", "acc_valid", "acc_hold"],
     "opstage": ["op_in_valid", "op_in_ready", "acc_out_valid", "acc_out_ready",
-                "el_out_valid", "el_out_ready", "acc_in_valid", "acc_in_ready"],
+                "el_out_valid", "el_out_ready", "acc_in_valid", "acc_in_ready", "clk"],
 }
 
 # Macro orientation by its pin edge: the SRAMs have every pin on their west edge in R0
