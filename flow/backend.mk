@@ -151,3 +151,35 @@ abstract-pins-bad:
 	@grep -q "pin b_in: obstruction .* on M4 overlaps it off its track" $(BUILD)/abstract_pins_bad/run.log || \
 	  { echo "abstract_pins failed for another reason"; exit 1; }
 	@echo "abstract_pins failed on the bad abstract as expected"
+
+# Port register skew of the routed top
+# Every register that a pin's path starts or ends at must stand within 30 ps of the mean
+# arrival of its interface's port registers, at both corners.
+PORT_SKEW_LIMIT = 30
+PORT_SKEW_ENV   = $(TOP_BACKEND_ENV) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT)
+PORT_SKEW_BAD   = $(BUILD)/port_skew_bad
+
+.PHONY: port-skew port-skew-bad
+port-skew: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
+	@echo "port skew: $(TOP)"
+	@$(PORT_SKEW_ENV) PORT_SKEW_DB=$(TOP_DIR)/final.odb PORT_SKEW_SPEF=$(TOP_DIR)/final.spef \
+	  PORT_SKEW_REPORT=$(TOP_DIR)/port_skew.txt $(PNR_RUN) -log $(TOP_DIR)/port_skew.log scripts/port_skew.tcl > /dev/null; \
+	  status=$$?; grep -E "^port_skew:" $(TOP_DIR)/port_skew.log; \
+	  test $$status -eq 0 && grep -q "^port_skew: pass" $(TOP_DIR)/port_skew.log
+
+# Show the port skew check failing on a top with one late port register
+# The case clocks the register that op_in_data[0] ends at through four more buffers on the
+# clock tree database, and the check must name that register.
+port-skew-bad: $(TOP_DIR)/cts.odb
+	@echo "port_skew on $(TOP_DIR)/cts.odb with one op_in register clocked late, which must fail"
+	@mkdir -p $(PORT_SKEW_BAD)
+	@$(PORT_SKEW_ENV) PORT_SKEW_GOOD_DB=$(TOP_DIR)/cts.odb PORT_SKEW_BAD_DB=$(PORT_SKEW_BAD)/cts.odb \
+	  PORT_SKEW_BAD_NAME=$(PORT_SKEW_BAD)/register $(PNR_RUN) -log $(PORT_SKEW_BAD)/case.log scripts/port_skew_bad.tcl > /dev/null || \
+	  { tail -5 $(PORT_SKEW_BAD)/case.log; exit 1; }
+	@grep -E "^port_skew_bad:" $(PORT_SKEW_BAD)/case.log
+	@$(PORT_SKEW_ENV) PORT_SKEW_DB=$(PORT_SKEW_BAD)/cts.odb $(PNR_RUN) -log $(PORT_SKEW_BAD)/run.log scripts/port_skew.tcl > /dev/null; \
+	  status=$$?; grep -E "^port_skew:" $(PORT_SKEW_BAD)/run.log; \
+	  test $$status -ne 0 || { echo "port_skew did not fail"; exit 1; }
+	@grep -qF "port_skew:   $$(cat $(PORT_SKEW_BAD)/register)/CLK" $(PORT_SKEW_BAD)/run.log || \
+	  { echo "port_skew failed for another reason"; exit 1; }
+	@echo "port_skew failed on the late register as expected"
