@@ -183,3 +183,11 @@ port-skew-bad: $(TOP_DIR)/cts.odb
 	@grep -qF "port_skew:   $$(cat $(PORT_SKEW_BAD)/register)/CLK" $(PORT_SKEW_BAD)/run.log || \
 	  { echo "port_skew failed for another reason"; exit 1; }
 	@echo "port_skew failed on the late register as expected"
+
+# Hold cells of the routed top by the paths that they pad, and the data inputs' hold need
+.PHONY: hold-cells
+hold-cells: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
+	@echo "hold cells: $(TOP)"
+	@$(TOP_BACKEND_ENV) HOLD_CELLS_DB=$(TOP_DIR)/final.odb HOLD_CELLS_SPEF=$(TOP_DIR)/final.spef \
+	  $(PNR_RUN) -log $(TOP_DIR)/hold_cells.log scripts/hold_cells.tcl > /dev/null || { tail -5 $(TOP_DIR)/hold_cells.log; exit 1; }
+	@grep -E "^hold_cells:" $(TOP_DIR)/hold_cells.log

@@ -26,7 +26,7 @@ if {[info exists ::env(PORT_SKEW_SPEF)] && $::env(PORT_SKEW_SPEF) ne ""} {
 }
 read_mode_constraints func
 
-# Interfaces by clock and ports
+# List the interfaces by clock and ports
 set interfaces {
   op_in   {clk     {op_in_*}}
   acc_out {clk     {acc_out_*}}
@@ -35,7 +35,7 @@ set interfaces {
   reg     {reg_clk {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}}
 }
 
-# Clock arrival of a pin at a corner, midway between early and late
+# Read a pin's clock arrival at a corner, midway between early and late
 # A pin whose arrival on the clock can't be read stops the check.
 proc arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -45,7 +45,7 @@ proc arrival {pin clock corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# A clock gate has a clock on an output pin
+# Tell a clock gate by the clock on one of its outputs
 proc clock_gate {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     if {[sta::is_clock $pin]} {
@@ -55,6 +55,7 @@ proc clock_gate {cell} {
   return 0
 }
 
+# Name the hardened blocks
 set block_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -149,8 +150,11 @@ dict for {name interface} $interfaces {
     puts [format "port_skew: %-7s %-4s mean %6.1f ps, %6.1f to %6.1f ps (%+.1f / %+.1f), %d beyond %.0f ps: %s" \
       $name $corner $mean $earliest $latest [expr {$earliest - $mean}] [expr {$latest - $mean}] \
       [llength $outside] $limit $verdict]
-    foreach item [lrange [lsort -real -decreasing -index 0 [lmap item $outside {list [expr {abs([lindex $item 0])}] {*}$item}]] 0 9] {
-      lassign $item - offset pin
+    set worst [lsort -decreasing -command {apply {{a b} {
+      expr {abs([lindex $a 0]) < abs([lindex $b 0]) ? -1 : abs([lindex $a 0]) > abs([lindex $b 0])}
+    }}} $outside]
+    foreach item [lrange $worst 0 9] {
+      lassign $item offset pin
       puts [format "port_skew:   %s %+.1f ps from the mean" $pin $offset]
     }
     lappend report [format "%s %s %d %.1f %.1f %.1f %d" $name $corner [llength $pins] $mean $earliest $latest [llength $outside]]
