@@ -166,10 +166,12 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% early and late der
 nets and 10% on the macros, whose views are typical only. Setup figures that rest on those views are
 estimates.
 
-The clock enters at the middle of the north edge. Each slice has its clock pin at the middle of its north
-edge. The top's tree balances the station registers against the slices' boundary registers, using the
-clock latency in the slice views, and keeps each interface's port registers within 30 ps of their mean
-arrival.
+The clock enters at the middle of the west edge, among the handshake pins, while ``scan_en`` and
+``scan_mode`` stay at the middle of the north edge beside the scan pins. Each slice has its clock pin at
+the middle of its north edge. The top's tree balances the station registers against the slices' port
+registers, using the clock latency in the slice views, and keeps each interface's port registers within
+30 ps of their mean arrival, which ``make port-skew`` checks on the routed top. The entry is derived under
+Clock entry and hold below.
 
 Inside a slice the banks are clocked about 100 ps ahead of their input registers. A macro input needs
 50 ps of hold (55 ps with the derate, 63 ps with the hold uncertainty), which a register and a collar
@@ -183,6 +185,91 @@ All flops use synchronous reset or none, because the kit's scan flops have no as
 reset pin passes through a two-stage synchronizer into its own domain and then a pipelined tree. The
 register port's request and acknowledge cross between ``clk`` and ``reg_clk`` through two-stage
 synchronizers, and its address and data are held stable while they cross.
+
+Clock entry and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The entry sets the earliest insertion delay that the top can have. A slice's port registers sit the
+latency of its views behind its clock pin (229 ps at SS and 129 ps at FF), and a chain of LVT repeaters
+60 um apart reaches a slice pin at a distance D about 50 ps + 0.45 ps/um x D after the net that it
+starts from. The earliest such net is the clock pin's own, so the top's registers can be no earlier than
+about 50 + 0.45 D + 229 ps at SS, where D is the distance from the entry to the farthest slice pin. The
+register tree itself runs a trunk from the entry to the middle of the die before it splits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Farthest slice pin
+     - Farthest register
+     - Earliest registers (SS)
+     - Register mean, routed (SS / FF)
+     - Slice port registers behind the mean (SS)
+   * - Middle of the north edge
+     - 863 um
+     - 1,105 um
+     - 670 ps
+     - 601 / 368 ps
+     - 3 to 77 ps
+   * - Middle of the west edge
+     - 584 um
+     - 740 um
+     - 540 ps
+     - 516 / 301 ps
+     - 0 to 29 ps
+
+With the north entry the register tree came out earlier than the southmost slices could follow, and
+u_slice7 stayed 77 ps late. The routed figures are those of run clock-entry-study.
+
+An input's budget counts from the reference register, the register nearest the mean clock arrival. Its
+hold check launches at the reference register's early arrival and captures at its own register's late
+arrival, so an input bit needs a path of at least
+
+   h = A(register, late) - A(reference, early) + 8 ps + the register's hold time (about 3 ps)
+
+and the layout aims 10 ps above that. The timer gives an input delay no credit for the part of the tree
+that the reference and the port register share, so the 5% derates act on the whole insertion delay L.
+With the early and late slews the gap between a register's late and early arrival is about 0.15 L at
+both corners (92 ps of 601 ps at SS and 55 ps of 368 ps at FF with the north entry). An output, a scan
+hop and a path from a slice into a station register are launched and captured on the tree, and these do
+get the credit on the shared part S, so their need is 0.15 (L - S) plus their skew, less the launching
+register's clock-to-output (about 40 ps at FF). Every hold need therefore falls with the insertion delay.
+
+The fast corner sets the padding, because a delay cell is about 2.1 times faster there while the tree is
+only 1.6 times shorter. A path takes about (h + 10 ps - its own delay) / d cells, where d is 12 to 25 ps
+for an HB1xp67 and 46 ps for an HB4xp67 at FF. The west entry shortens L by 14% at SS and 18% at FF,
+and the unshared part of a hop at least as much, so it is taken. In run clock-entry-study the mean need
+of the data inputs at FF fell from 64 to 55 ps (``op_in``) and from 56 to 53 ps (``acc_in``), and the
+hold cells of the final netlist fell from 34,481 to 24,558:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Hold cells, north entry
+     - Hold cells, west entry
+   * - Inputs to their port registers
+     - 9,989
+     - 10,644
+   * - Scan hops from register to register
+     - 13,912
+     - 6,640
+   * - Slice outputs into the top
+     - 5,715
+     - 3,866
+   * - Registers to outputs
+     - 3,143
+     - 2,035
+   * - Others (scan pins, paths through logic)
+     - 1,722
+     - 1,373
+   * - All
+     - 34,481
+     - 24,558
+
+The inputs gain least. Without credit for the shared tree only 0.15 of the shorter latency reaches
+their need, and their padding stays well above it in both builds (40 ps of mean hold slack at FF). A
+tree that splits late towards the station parts would therefore help only the registered paths.
 
 Modes
 ~~~~~
