@@ -237,6 +237,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 0 beyond a stock block's classes (495 of 2,475 windows)
      - 84.6% (31.8% outside the slices)
+   * - clock-entry-study
+     - top
+     - routed builds, clock at the middle of the west edge (24,558 hold cells, 34,481 before)
+     - -116.8 (flow)
+     - -5,128 (flow, 216 ends)
+     - +7.7 (fast, flow)
+     - 0
+     - not run
+     - 249.64 x 980.64 um
 
 Records
 -------
@@ -268,3 +277,4 @@ Records
    landing-trial-7
    flat-timing-3
    top-signoff-3
+   clock-entry-study
