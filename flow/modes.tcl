@@ -81,13 +81,13 @@ proc repair_hold {margin} {
 # Setup repair keeps the delay cells that an earlier hold repair put in, even where the clock
 # tree has since moved the launch later: on the restaged top the registers that drive slice
 # 2's acc_out pins held three delay cells each with 63 ps of hold slack left at the fast
-# corner, and missed setup by up to 31 ps. On each path that misses setup at the slow corner,
-# the delay cells that drive one load each are taken out, in path order, while the endpoint's
-# worst hold slack over the functional and shift modes stays above the margin.
-proc drop_spare_hold_cells {margin} {
+# corner, and missed setup by up to 31 ps. On each path within the setup margin at the slow
+# corner, the delay cells that drive one load each are taken out, in path order, while the
+# endpoint's worst hold slack over the functional and shift modes stays above the hold margin.
+proc drop_spare_hold_cells {setup_margin margin} {
   set mode $::constraint_mode
   set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
     set end [get_property $path_end endpoint]
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
@@ -147,7 +147,7 @@ proc drop_spare_hold_cells {margin} {
     }
   }
   set dropped [lsort -unique $dropped]
-  puts "hold: [llength $dropped] delay cells taken off [dict size $cells] paths that miss setup"
+  puts "hold: [llength $dropped] delay cells taken off [dict size $cells] paths within $setup_margin ps of setup"
   if {[llength $dropped] > 0} {
     # remove_buffers with no names takes out every buffer, so it is called only with some
     remove_buffers {*}$dropped

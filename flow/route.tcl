@@ -219,7 +219,7 @@ if {$step eq "global"} {
   repair_hold 10
   read_mode_constraints func
   if {$design eq "opstage"} {
-    drop_spare_hold_cells 10
+    drop_spare_hold_cells 20 10
   }
   detailed_placement
   check_placement -verbose
