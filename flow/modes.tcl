@@ -108,7 +108,11 @@ proc drop_spare_hold_cells {setup_margin margin} {
   foreach check_mode [lsort -unique [list $mode func shift]] {
     read_mode_constraints $check_mode
     dict for {end names} $cells {
+      # an endpoint without a hold check in this mode has nothing to keep
       set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to $end] 0]
+      if {$path_end eq ""} {
+        continue
+      }
       set slack [get_property $path_end slack]
       if {![dict exists $hold $end] || $slack < [dict get $hold $end]} {
         dict set hold $end $slack
