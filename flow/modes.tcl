@@ -138,6 +138,9 @@ proc drop_spare_hold_cells {setup_margin margin} {
   # Take cells out while the hold slack allows
   set dropped {}
   dict for {end names} $cells {
+    if {![dict exists $hold $end]} {
+      continue
+    }
     set left [dict get $hold $end]
     foreach name $names {
       if {![dict exists $delay $name]} {
