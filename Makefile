@@ -174,3 +174,4 @@ include tools/equiv.mk
 include netlist_sim.mk
 include flat_timing.mk
 include power_sources.mk
+include slice_budgets.mk
