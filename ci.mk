@@ -6,7 +6,7 @@ LAYOUT_BAD = tests/cases/check_layout_bad
 CI_STEPS = ci-signoff-slice ci-signoff-top \
   ci-flow-slice ci-early-slice ci-layout-slice \
   ci-flow-top ci-early-top ci-layout-top \
-  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources abstract-pins-bad
+  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources ci-slice-budgets abstract-pins-bad
 
 .PHONY: ci $(CI_STEPS) layout-settings check-layout
 
@@ -59,6 +59,10 @@ ci-netlist-sim:
 # The bump feed points against the top's grid, and that check failing on a changed grid
 ci-power-sources:
 	$(MAKE) --no-print-directory power-sources-check power-sources-bad
+
+# The top's side of every slice port against the slice's budgets, and that check failing on a tightened budget
+ci-slice-budgets:
+	$(MAKE) --no-print-directory -k slice-budgets slice-budgets-bad
 
 # Floorplan and scan targets on each placed level
 layout-settings:
