@@ -75,11 +75,11 @@ endef
 $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_session,$(mode),$(corner)))))
 
 # Show the check failing on bad inputs
-# The first run has no sessions at all. The second gives rst_n an input budget of 100 ps
-# instead of 300 ps in the functional mode at the slow corner, which the top's reset tree, at
-# 125 to 222 ps on the routed top, must miss in every slice.
+# The first run has no sessions at all. The second gives rst_n an input budget of 0 ps instead
+# of 300 ps in the functional mode at the slow corner, which the register at the end of the
+# top's reset tree must miss in every slice by at least its own clock-to-output.
 BUDGET_BAD_DIR    = $(BUDGET_DIR)/bad
-BUDGET_BAD_RESET  = 100
+BUDGET_BAD_RESET  = 0
 
 slice-budgets-bad:
 	@rm -rf $(BUDGET_BAD_DIR)
