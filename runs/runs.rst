@@ -237,6 +237,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 0 beyond a stock block's classes (495 of 2,475 windows)
      - 84.6% (31.8% outside the slices)
+   * - slice-budgets-1
+     - top, at the slice pins
+     - slice port budgets, routed (FAIL)
+     - -281.4 against the budget (views), -276.2 flat
+     - not read
+     - -74.0 against the budget (views), -78.3 flat
+     - not run
+     - not run
+     - same DEFs as top-signoff-3
 
 Records
 -------
@@ -268,3 +277,4 @@ Records
    landing-trial-7
    flat-timing-3
    top-signoff-3
+   slice-budgets-1
