@@ -255,6 +255,15 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - not run
      - 249.64 x 980.64 um
+   * - slice-budgets-1
+     - top, at the slice pins
+     - slice port budgets, routed (FAIL)
+     - -281.4 against the budget (views), -276.2 flat
+     - not read
+     - -74.0 against the budget (views), -78.3 flat
+     - not run
+     - not run
+     - same DEFs as top-signoff-3
 
 Records
 -------
@@ -288,3 +297,4 @@ Records
    top-signoff-3
    flat-timing-4
    clock-entry-study
+   slice-budgets-1
