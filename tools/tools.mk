@@ -1,6 +1,8 @@
 # Tool names and common options
 
-THREADS ?= 8
+# Thread count of the layout tools, which every stage's stamp records
+LAYOUT_THREADS = 8
+THREADS ?= $(LAYOUT_THREADS)
 
 SYNTH       = gatesyn
 SYNTH_OPTS  =
