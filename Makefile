@@ -175,3 +175,4 @@ include netlist_sim.mk
 include bench.mk
 include flat_timing.mk
 include power_sources.mk
+include handoff.mk

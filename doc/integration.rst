@@ -9,26 +9,58 @@ handshakes and registers are given in the interface page (Operand staging unit i
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout into ``build/``:
+``make handoff`` writes the views of both levels into ``build/handoff/opstage/`` and
+``build/handoff/opstage_slice/`` from the routed layouts in ``build/``, and then checks them. It
+builds no layout: run it after ``make signoff`` (see the README), which rebuilds both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
-   * - View
-     - Use
-   * - GDS
-     - Top-level layout, slices and SRAM macros merged
-   * - LEF
-     - Abstract for placement and routing at the SM level
-   * - Liberty (slow, typical, fast)
-     - Timing views, each written in a session of its own corner
-   * - Netlist
-     - Final netlist with scan chains, for gate-level simulation and equivalence
-   * - SPEF
-     - Extracted parasitics for each corner
-   * - SDC
-     - The constraints of each mode, as the unit was signed off with them
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top holds the slices and the SRAM macros, which stay empty cells.
+   * - ``LEVEL.lef``
+     - Abstract for placement and routing. Each signal pin runs on into the block along its own
+       wire, as far as that wire goes on the pin's track.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS, TT and FF, each written in a session of its own corner, without
+       driving cells on the inputs. The clock-to-output arcs carry no derate, because your timer
+       applies the 5% cell and net derates to them.
+   * - ``LEVEL.v``
+     - Final netlist with scan chains, without fill and tap cells
+   * - ``LEVEL.spef``
+     - Extracted parasitics. ASAP7 has a single extraction rule set, so one file serves SS, TT
+       and FF.
+   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as the timer read them on the routed level. Each port
+       budget names the register nearest the mean clock arrival as its reference pin, so the
+       files need no other script.
+   * - ``sha256sums.txt``, ``sources.txt``
+     - Checksums of the files, and the build file that each was copied from
+
+The top's views carry the functional mode, since its constraints have no view mode. The scan
+pins are bounded there by ``set_max_delay`` alone, so time scan shift at your level with
+``opstage_shift.sdc`` on the netlist and its parasitics. The slice's views are exactly the ones
+that the top was built and timed with.
+
+``make handoff`` checks each folder in 16 steps, which you can repeat with ``make handoff-check``:
+
+* Every copy equals its build file, and the slice's LEF and Liberty views equal the files whose
+  checksums the top's floorplan, clock tree and routed repair recorded when they read them.
+* Every signal pin of the routed DEF is in the LEF, on the same layer, with the DEF's pin
+  shape inside a LEF pin shape on the same track, and the LEF has no other signal pin.
+* At each corner, the setup arcs of the first, middle and last bit of every input bus and
+  every single input, and the clock-to-output arcs of the outputs, lie within 2 ps or 1%
+  of what the timer reports on the routed level with its SPEF, with the port delays left out.
+  Arcs whose worst path is bounded by ``set_max_delay`` (scan pins and resets) are not compared.
+* Each SDC is read against the final netlist without a warning, and holds ``scan_en`` and
+  ``scan_mode`` as its mode does.
+
+``make handoff-check-bad`` shows each check failing on a bad input: a LEF with one pin moved
+1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
+recorded checksum of the slice's slow view that differs from the file.
 
 The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``, whose views are abstract
 and typical only. Every timing figure that involves them is an estimate.
