@@ -176,3 +176,4 @@ include bench.mk
 include flat_timing.mk
 include power_sources.mk
 include handoff.mk
+include release.mk
