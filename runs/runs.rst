@@ -278,3 +278,4 @@ Records
    flat-timing-3
    top-signoff-3
    flat-timing-4
+   handoff-first
