@@ -176,3 +176,5 @@ include bench.mk
 include flat_timing.mk
 include power_sources.mk
 include slice_budgets.mk
+include handoff.mk
+include release.mk

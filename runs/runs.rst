@@ -298,3 +298,4 @@ Records
    flat-timing-4
    clock-entry-study
    slice-budgets-1
+   handoff-first
