@@ -265,6 +265,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - same DEFs as top-signoff-3
 
+   * - top-restage-study
+     - top
+     - routed builds of the restaged RTL, clock at the west middle, spare delay cells off (rclk-3)
+     - +5.9 (flow)
+     - 0
+     - +9.9 (fast, flow)
+     - 0
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -299,3 +309,4 @@ Records
    clock-entry-study
    slice-budgets-1
    handoff-first
+   top-restage-study
