@@ -275,6 +275,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - slice-budgets-2
+     - top
+     - slice port budgets on the routed top (rclk-3), views
+     - -154.8 (budget)
+     - 42 of 112 lines miss
+     - -75.8 (budget)
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -310,3 +320,4 @@ Records
    slice-budgets-1
    handoff-first
    top-restage-study
+   slice-budgets-2
