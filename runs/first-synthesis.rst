@@ -29,9 +29,10 @@ top's are in the egress buffers of the station parts, which hold seven beats eac
 register and six entries) because a slice can present six beats after the last cycle in which
 its hold was low.
 
-``LANES`` stays at 16. It is the top of its range, the only value that meets the 128-cycle tile
-time, and the slice already lies above its cell estimate at 16, so no smaller value came nearer
-to 32,000 cells. The RTL implements 16 lanes only. A build with fewer lanes was not made.
+``LANES`` stays at 16, the top of its range and the only value that meets the 128-cycle tile
+time. The slice lies above its cell estimate at 16, so fewer lanes would come nearer to 32,000
+cells, but 8 lanes would halve the throughput. The RTL is written for 16 lanes only, and no build
+at 8 lanes was made. The specification's planned size is corrected to the measured one instead.
 
 The flop counts set the scan plan: 13,232 slice flops need at least 45 chains of 300, so the slice
 has 52, and the top's 25,122 need 84, so the top has 96 of its own, 512 in all.
