@@ -8,7 +8,7 @@ GATE_DIR           ?= $(BUILD)/gatesim
 GATE_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 GATE_TOP_NETLIST   ?= $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/place.v)
 GATE_KIT_MODELS    ?= $(PLATFORM_DIR)/verilog/stdcell
-GATE_MODELS        ?= models/fakeram7_faults.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
+GATE_MODELS        ?= models/fakeram7_faults.sv models/fakeram7_model.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
 
 # Stuck-at-1 fault of the second MBIST run: slice, macro, word, bit
 MBIST_FAULT ?= 3,5,37,11

@@ -26,6 +26,15 @@ package fakeram7_faults;
     return 1;
   endfunction
 
+  // Cut the shared model's instance off its path
+  // Faults are named and reported by the macro, one level above the model that both macros share.
+  function automatic string macro_path(string path);
+    for (int index = path.len() - 1; index > 0; index--) begin
+      if (path[index] == ".") return path.substr(0, index - 1);
+    end
+    return path;
+  endfunction
+
   // Reduce a path to its names, each followed by a dot
   // Netlists escape or flatten the hierarchy, so every character other than a letter or a digit
   // separates names. The instance prefix u is dropped because the sign-off flattening of a

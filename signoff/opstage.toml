@@ -12,11 +12,11 @@ gds = "build/opstage/final.gds"
 # SRAM macros inside the slices, with the project's own simulation models
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_faults.sv", "models/fakeram7_128x64.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_model.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_faults.sv", "models/fakeram7_64x256.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_model.sv", "models/fakeram7_64x256.sv"]
 
 # Hardened slice, from its own layout
 [[macro]]

@@ -9,11 +9,11 @@ gds = "build/opstage_slice/final.gds"
 # SRAM macros, with the project's own simulation models
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_faults.sv", "models/fakeram7_128x64.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_model.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_faults.sv", "models/fakeram7_64x256.sv"]
+model = ["models/fakeram7_faults.sv", "models/fakeram7_model.sv", "models/fakeram7_64x256.sv"]
 
 # Modes, one constraint file that reads SIGNOFF_MODE
 [[mode]]
