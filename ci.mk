@@ -5,29 +5,86 @@ LAYOUT_BAD = tests/cases/check_layout_bad
 
 CI_STEPS = ci-signoff-slice ci-signoff-top \
   ci-flow-slice ci-early-slice ci-layout-slice \
-  ci-flow-top ci-early-top ci-layout-top \
-  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources ci-slice-budgets abstract-pins-bad ci-bench-holds
+  ci-place-top ci-backend-top ci-early-top ci-layout-top \
+  ci-equiv ci-netlist-sim check-layout-bad ci-power-sources ci-slice-budgets abstract-pins-bad \
+  ci-bench-holds
+
+CI_LOGS = $(CI_STEPS:%=$(CI_DIR)/%.log)
+
+# Cores of the sign-off runs
+# Two sign-off runs go beside the flow, whose layouts keep THREADS (8) because they repeat exactly
+# only at a fixed count, so the three take the machine's 15 cores. An early run times nine
+# sessions, three modes at three corners, and takes three rounds at either 3 or 4 cores.
+CI_CORES       ?= 4
+CI_EARLY_CORES ?= 3
+
+# Steps at a time: the flow, two sign-off runs, and the short checks
+CI_JOBS = 5
 
 .PHONY: ci $(CI_STEPS) layout-settings check-layout
 
-# Run every step, even after a failure, and count them
+# Run every step, even after a failure, side by side where their inputs allow, and count them
 ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_LOGS) $(CI_STEPS:%=$(CI_DIR)/%.result)
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_LOGS) || echo "ci: the steps' make stopped early"
 	@passed=0; failed=0; \
+	echo "ci: step results, logs in $(CI_DIR)"; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  if read result seconds 2> /dev/null < $(CI_DIR)/$$step.result && [ "$$result" = passed ]; then \
+	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    failed=$$((failed + 1)); result=$${result:-FAILED}; seconds=$${seconds:--}; \
 	  fi; \
+	  printf 'ci:   %-18s %-7s %5s s\n' $$step $$result $$seconds; \
+	  unset result seconds; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off groups that need no layout, mutants included since the bench passes
-CI_CORES ?= 12
+# Run one step into its own log, and show the log's end if it fails
+# The result goes to a file beside the log, and the rule itself never fails, so that every
+# step still runs.
+$(CI_LOGS): $(CI_DIR)/%.log:
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory CI_STEP=$* $* > $@ 2>&1; then result=passed; else result=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_DIR)/$*.result; \
+	if [ $$result = passed ]; then \
+	  echo "ci: $* passed in $$seconds s"; \
+	else \
+	  report=$$(echo "ci: $* FAILED after $$seconds s, end of $@:"; tail -30 $@ | sed 's/^/ci: | /'); \
+	  echo "$$report"; \
+	fi
 
+# Keep a step's own stages in order
+# Its make would otherwise take free job slots and run layout stages side by side.
+ifdef CI_STEP
+.NOTPARALLEL:
+endif
+
+# Order of the steps
+# The flow is one lane: the slice, then the top, and then equivalence and the netlist simulations
+# side by side at 4 threads each. The early runs of the placed slice and top form a second lane,
+# and the bench and mutants of the slice and then the top a third. The short checks start as
+# soon as their inputs exist.
+$(CI_DIR)/ci-place-top.log:   | $(CI_DIR)/ci-flow-slice.log
+$(CI_DIR)/ci-backend-top.log: | $(CI_DIR)/ci-place-top.log
+$(CI_DIR)/ci-equiv.log:       | $(CI_DIR)/ci-backend-top.log
+$(CI_DIR)/ci-netlist-sim.log: | $(CI_DIR)/ci-backend-top.log
+
+$(CI_DIR)/ci-early-slice.log: | $(CI_DIR)/ci-flow-slice.log
+$(CI_DIR)/ci-early-top.log:   | $(CI_DIR)/ci-early-slice.log $(CI_DIR)/ci-place-top.log
+
+$(CI_DIR)/ci-signoff-top.log: | $(CI_DIR)/ci-signoff-slice.log
+
+$(CI_DIR)/ci-layout-slice.log:  | $(CI_DIR)/ci-flow-slice.log
+$(CI_DIR)/ci-layout-top.log:    | $(CI_DIR)/ci-place-top.log
+$(CI_DIR)/ci-power-sources.log: | $(CI_DIR)/ci-place-top.log
+$(CI_DIR)/ci-slice-budgets.log: | $(CI_DIR)/ci-backend-top.log
+
+# Sign-off groups that need no layout, mutants included since the bench passes
 ci-signoff-slice:
 	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants -j $(CI_CORES)
 
@@ -42,15 +99,18 @@ ci-bench-holds:
 ci-flow-slice:
 	$(MAKE) --no-print-directory place-slice backend-slice
 
-ci-flow-top:
-	$(MAKE) --no-print-directory views-slice place-top backend-top
+ci-place-top:
+	$(MAKE) --no-print-directory views-slice place-top
+
+ci-backend-top:
+	$(MAKE) --no-print-directory backend-top
 
 # Constraints and taps on each placed level
 ci-early-slice:
-	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/place.def -j $(CI_CORES)
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/place.def -j $(CI_EARLY_CORES)
 
 ci-early-top:
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def -j $(CI_CORES)
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def -j $(CI_EARLY_CORES)
 
 # Equivalence of the last netlist against the RTL
 ci-equiv:
@@ -64,7 +124,6 @@ ci-netlist-sim:
 ci-power-sources:
 	$(MAKE) --no-print-directory power-sources-check power-sources-bad
 
-# The top's side of every slice port against the slice's budgets, and that check failing on a tightened budget
 # Show the slice budget check failing on its bad case
 # The check itself fails on the routed top (42 slice and port group lines miss a budget, run
 # slice-budgets-2), so it runs in make signoff and its result is listed in the README.
