@@ -12,11 +12,13 @@ CI_STEPS = ci-signoff-slice ci-signoff-top \
 CI_LOGS = $(CI_STEPS:%=$(CI_DIR)/%.log)
 
 # Cores of the sign-off runs
-# Two sign-off runs go beside the flow, whose layouts keep THREADS (8) because they repeat exactly
-# only at a fixed count, so the three take the machine's 15 cores. An early run times nine
-# sessions, three modes at three corners, and takes three rounds at either 3 or 4 cores.
+# An early run times three modes at three corners and then audits each mode's exceptions at the
+# slow corner. The top's audits take 13 to 15 minutes each and most of its early run, the
+# longest step. They ran one at a time at 3 cores and two at once at 4, so that run gets 6, room
+# for all three, and the other sign-off runs get 4. With the flow's 8 threads that makes 18, but
+# the flow keeps about 3 cores busy (its router spent 2:12 of CPU in 45 s on 8 threads).
 CI_CORES       ?= 4
-CI_EARLY_CORES ?= 3
+CI_EARLY_CORES ?= 6
 
 # Steps at a time: the flow, two sign-off runs, and the short checks
 CI_JOBS = 5
@@ -66,18 +68,18 @@ endif
 
 # Order of the steps
 # The flow is one lane: the slice, then the top, and then equivalence and the netlist simulations
-# side by side at 4 threads each. The early runs of the placed slice and top form a second lane,
-# and the bench and mutants of the slice and then the top a third. The short checks start as
-# soon as their inputs exist.
+# side by side at 4 threads each. The top's early run starts as soon as the top is placed, in a
+# lane of its own. The slice's bench and mutants, its early run and the top's bench and mutants
+# form a third lane. The short checks start as soon as their inputs exist.
 $(CI_DIR)/ci-place-top.log:   | $(CI_DIR)/ci-flow-slice.log
 $(CI_DIR)/ci-backend-top.log: | $(CI_DIR)/ci-place-top.log
 $(CI_DIR)/ci-equiv.log:       | $(CI_DIR)/ci-backend-top.log
 $(CI_DIR)/ci-netlist-sim.log: | $(CI_DIR)/ci-backend-top.log
 
-$(CI_DIR)/ci-early-slice.log: | $(CI_DIR)/ci-flow-slice.log
-$(CI_DIR)/ci-early-top.log:   | $(CI_DIR)/ci-early-slice.log $(CI_DIR)/ci-place-top.log
+$(CI_DIR)/ci-early-top.log: | $(CI_DIR)/ci-place-top.log
 
-$(CI_DIR)/ci-signoff-top.log: | $(CI_DIR)/ci-signoff-slice.log
+$(CI_DIR)/ci-early-slice.log: | $(CI_DIR)/ci-signoff-slice.log $(CI_DIR)/ci-flow-slice.log
+$(CI_DIR)/ci-signoff-top.log: | $(CI_DIR)/ci-early-slice.log
 
 $(CI_DIR)/ci-layout-slice.log:  | $(CI_DIR)/ci-flow-slice.log
 $(CI_DIR)/ci-layout-top.log:    | $(CI_DIR)/ci-place-top.log
@@ -107,7 +109,7 @@ ci-backend-top:
 
 # Constraints and taps on each placed level
 ci-early-slice:
-	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/place.def -j $(CI_EARLY_CORES)
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/place.def -j $(CI_CORES)
 
 ci-early-top:
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def -j $(CI_EARLY_CORES)
