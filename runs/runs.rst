@@ -285,6 +285,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - slice-signoff-6
+     - slice
+     - whole sign-off run, SIGNOFF PASS (28 checks)
+     - +41.8
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0
+     - 217.62 x 108.81 um
+
 Records
 -------
 
@@ -321,3 +331,4 @@ Records
    handoff-first
    top-restage-study
    slice-budgets-2
+   slice-signoff-6
