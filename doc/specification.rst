@@ -568,14 +568,16 @@ Size
    * - Top
      - 30,000
      - 15,000
-     - 47,494
-     - 25,418
+     - 62,484
+     - 32,705
 
 The slice's extra flops are in the accumulator path, which holds about 4,000 (rows wait seven
 stages for their first Ra word, and a 12-entry output queue takes the reads that were committed
 before ``q_hold`` was seen), and in the transposer's pipeline registers. The top's are in the
-station parts' egress buffers, which the handshake section above derives. Both levels stay inside the size limit of 1.5 times
-their cell budgets (64,000 cells a slice and 60,000 at the top).
+station parts' pin registers, queues and egress buffers, which the handshake section above
+derives. The top's figures are those of the restaged RTL (commit ef941f5), which added 7,287
+flops to the 25,418 of the first synthesis. Both levels stay inside the size limit, 1.5 times the cell count each level's limits set (96,000
+cells a slice and 90,000 at the top).
 
 The element lane count per slice (``LANES``) is 16, the top of its range and the only value that
 meets the 128-cycle tile time. The slice lies above its planned cells at 16, so fewer lanes would
@@ -591,3 +593,8 @@ trees, routing, GDS and a whole sign-off run of each level) called for no RTL ch
 outlines above are fixed with it: the slice at 217.62 x 108.81 um from the measured cell area at
 62%, and the top at 249.64 x 980.64 um from the slice, with 10 um channels. From here an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
+
+The one change since is the restaging of the top's handshakes (commit ef941f5), for the setup
+misses of the top's whole run top-signoff-3 and the review's rows R2-1 to R2-3. It changes only
+the top's modules, so the slice's netlist and layout stay as they were, and both outlines are
+kept.
