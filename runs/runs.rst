@@ -295,6 +295,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 217.62 x 108.81 um
 
+   * - flat-timing-5
+     - both, flat
+     - flat timing of the final layouts (commit fbd343f), every register clock pin timed
+     - -14.9
+     - -2,544 (454 ends)
+     - +9.9 (fast)
+     - 0
+     - not run
+     - 86.0% (38.0% outside the slices)
+
 Records
 -------
 
@@ -332,3 +342,4 @@ Records
    top-restage-study
    slice-budgets-2
    slice-signoff-6
+   flat-timing-5
