@@ -3,7 +3,7 @@
 include tools/bench_sim.mk
 
 BENCH_DIR        ?= $(BUILD)/bench
-BENCH_MODELS     ?= models/fakeram7_faults.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
+BENCH_MODELS     ?= models/fakeram7_faults.sv models/fakeram7_model.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
 BENCH_CELL_MODEL ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES       = tb/opstage_tb.sv tb/opstage_hold_probe.sv $(BENCH_MODELS) $(BENCH_CELL_MODEL) $(RTL)
 
