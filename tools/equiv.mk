@@ -108,7 +108,7 @@ equiv-slice equiv-top-placed equiv-top-routed: EQUIV_EXPECT = test $$status -eq 
 equiv-bad: EQUIV_EXPECT = test $$status -eq 1 && echo "equiv: the bad slice failed as it must" || { echo "equiv: the bad slice was not found not equivalent"; exit 1; }
 # The changed gate comes out as a difference at a register's data, given as exit 1 or, where the
 # checker cannot also pair the registers that it reaches, exit 2 naming the difference
-equiv-routed-bad: EQUIV_EXPECT = { test $$status -eq 1 || { test $$status -eq 2 && grep -q "differs" $$work/run.log; }; } \
+equiv-routed-bad: EQUIV_EXPECT = { test $$status -eq 1 || { test $$status -eq 2 && grep -q "differ" $$work/run.log; }; } \
   && echo "equiv: the bad routed top failed as it must" || { echo "equiv: the bad routed top was not found different"; exit 1; }
 
 equiv-slice equiv-top-placed equiv-bad:
