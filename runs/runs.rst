@@ -305,6 +305,25 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 86.0% (38.0% outside the slices)
 
+   * - top-signoff-4
+     - top
+     - grouped sign-off runs of the final layout (fbd343f), stopped before their end
+     - +5.9
+     - 0
+     - +9.3 (fast)
+     - 0
+     - no verdict
+     - 249.64 x 980.64 um
+   * - landing-trial-8
+     - both
+     - make ci at a908f21, 14 of 16 steps, two mended after
+     - +5.9
+     - 0
+     - +9.9 (fast)
+     - 0
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -343,3 +362,5 @@ Records
    slice-budgets-2
    slice-signoff-6
    flat-timing-5
+   top-signoff-4
+   landing-trial-8
