@@ -324,6 +324,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - landing-trial-9
+     - both
+     - make ci at 419c62a, 16 of 16 steps in 43 minutes
+     - +5.9
+     - 0
+     - +9.9 (fast)
+     - 0
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -364,3 +374,4 @@ Records
    flat-timing-5
    top-signoff-4
    landing-trial-8
+   landing-trial-9
