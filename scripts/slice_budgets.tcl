@@ -96,14 +96,8 @@ if {$source eq "flat"} {
 }
 
 # Read the top's constraints on the built tree
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-source $::env(TOP_SDC)
-foreach clock [all_clocks] {
-  if {![get_property $clock is_propagated]} {
-    set_propagated_clock $clock
-  }
-}
+source [file join [file dirname [info script]] budget_constraints.tcl]
+read_constraints_on_tree $::env(TOP_SDC) $mode
 progress "constraints read"
 
 # Find the timing pin of a slice port

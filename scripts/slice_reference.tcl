@@ -94,14 +94,8 @@ proc set_clock_uncertainty {args} {
 }
 
 # Read the constraints of the mode on the built tree
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-source $::env(SLICE_SDC)
-foreach clock [all_clocks] {
-  if {![get_property $clock is_propagated]} {
-    set_propagated_clock $clock
-  }
-}
+source [file join [file dirname [info script]] budget_constraints.tcl]
+read_constraints_on_tree $::env(SLICE_SDC) $mode
 progress "constraints read"
 
 # Find the reference register
