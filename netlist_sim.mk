@@ -16,7 +16,8 @@ MBIST_FAULT ?= 3,5,37,11
 GATE_SIM = python3 scripts/gate_sim.py --sim '$(GATE_SIM_RUN)' --kit $(GATE_KIT_MODELS) \
   --models $(GATE_MODELS) \
   --slice-netlist $(GATE_SLICE_NETLIST) --slice-log $(SLICE_DIR)/place.log \
-  --top-netlist $(GATE_TOP_NETLIST) --top-log $(TOP_DIR)/place.log --work $(GATE_DIR)
+  --top-netlist $(GATE_TOP_NETLIST) --top-log $(TOP_DIR)/place.log --work $(GATE_DIR) \
+  --slice-chains $(SLICE_SCAN_CHAINS) --top-chains $(TOP_SCAN_CHAINS)
 
 .PHONY: netlist-sim scan-sim xcheck mbist-gate scan-sim-bad xcheck-bad mbist-gate-bad
 

@@ -13,8 +13,6 @@ import threading
 import time
 
 SLICES = 8
-SLICE_CHAINS = 52
-TOP_CHAINS = 116
 SCAN_MAX_LENGTH = 300
 MBIST_MAX_CYCLES = 20000
 SCAN_FLOP = re.compile(r"^\s*SDF\w+\s", re.M)
@@ -191,12 +189,12 @@ def run_scan(args):
         args.slice_netlist = bad
 
     # expected lengths from the placement logs
-    slice_lengths = chain_lengths(args.slice_log, SLICE_CHAINS)
+    slice_lengths = chain_lengths(args.slice_log, args.slice_chains)
     if args.level == "slice":
         expected = slice_lengths
         top_bench = "scan_slice_tb"
     else:
-        expected = chain_lengths(args.top_log, TOP_CHAINS) + slice_lengths * SLICES
+        expected = chain_lengths(args.top_log, args.top_chains) + slice_lengths * SLICES
         top_bench = "scan_top_tb"
     chains_path = os.path.join(work, "chains.txt")
     with open(chains_path, "w") as handle:
@@ -220,11 +218,12 @@ def run_scan(args):
     # every scan flop on exactly one chain
     slice_flops = len(SCAN_FLOP.findall(read(args.slice_netlist)))
     if args.level == "slice":
-        groups = [("slice", range(SLICE_CHAINS), slice_flops)]
+        groups = [("slice", range(args.slice_chains), slice_flops)]
     else:
         top_flops = len(SCAN_FLOP.findall(read(args.top_netlist)))
-        groups = [("top", range(TOP_CHAINS), top_flops),
-                  ("slices", range(TOP_CHAINS, TOP_CHAINS + SLICES * SLICE_CHAINS), SLICES * slice_flops)]
+        groups = [("top", range(args.top_chains), top_flops),
+                  ("slices", range(args.top_chains, args.top_chains + SLICES * args.slice_chains),
+                   SLICES * slice_flops)]
     problems = []
     for label, indices, flops in groups:
         total = sum(max(measured[index], 0) for index in indices)
@@ -361,6 +360,8 @@ def main():
     parser.add_argument("--slice-log")
     parser.add_argument("--top-log")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--slice-chains", type=int, required=True, help="scan chains a slice stitches")
+    parser.add_argument("--top-chains", type=int, required=True, help="scan chains the top stitches")
     parser.add_argument("--fault", help="slice,macro,address,bit of a stuck-at-1 fault for a second MBIST run")
     parser.add_argument("--bad", nargs="?", const="yes", help="run on a broken copy of a netlist")
     parser.add_argument("--timeout", type=int, default=7200)
