@@ -68,11 +68,11 @@ SS and FF). A negative margin is a miss.
    * - scan_* in
      - +54.0
      - +14.6
-     - 8
+     - 0
    * - scan_* out
      - -112.4 (u_slice7 scan_out[32], shift SS)
      - +46.3
-     - 8
+     - 1
 
 The top meets setup and hold against the slices' own timing views (top-restage-study), so these
 misses are misses of the budgets, not of timing. The top's flow repairs against the views, which
