@@ -1,17 +1,88 @@
 Integration notes
 =================
 
-The operand staging unit is delivered as one hard macro (``opstage``) for each streaming
-multiprocessor, with its slices already merged into its GDS. This page gives what you need to place
-it between shared memory and the tensor core array and to close timing and test around it. The ports,
-handshakes and registers are given in the interface page (Operand staging unit interface).
+The operand staging unit (``opstage``) is delivered as one hard macro for each streaming
+multiprocessor. It is built in ASAP7 for a 1.35 GHz core clock from eight hardened slices
+(``opstage_slice``, instances ``u_slice0`` to ``u_slice7`` from north to south) under a top level,
+and its GDS holds the slices already merged. The top outline is 249.64 x 980.64 um and each slice
+is 217.62 x 108.81 um. Shared memory connects on the west edge, the tensor core array on the east
+edge, and the register port, the resets and the scan pins on the north edge. The ports, handshakes
+and registers are defined in Operand staging unit interface, and the construction in Operand
+staging unit specification. This page gives what you need to place the unit, to close timing
+around it and to test it.
+
+Sign-off status
+---------------
+
+The slice is signed off. Its whole sign-off run (run slice-signoff-6) ended with SIGNOFF PASS on
+28 checks, with setup +41.8 ps at SS and hold +9.8 ps at FF in every mode.
+
+The top is not signed off yet. The top's sign-off runs so far are grouped runs on the final layout
+(run top-signoff-4). Flat timing of both levels and the slice budget check fail on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - Result
+     - Run
+   * - Timing with the slices' views, every mode
+     - Pass, setup +5.9 ps at SS and hold +9.3 ps at FF
+     - top-signoff-4
+   * - Lock, design, RTL, bench, coverage, crossings, mutants, levels
+     - Pass
+     - top-signoff-4
+   * - Equivalence, netlist simulations (24 of 24), power, IR drop
+     - Pass
+     - top-signoff-4
+   * - Size, structure, placement, grid, macros, LVS, electrical, corners, parasitics
+     - Pass
+     - top-signoff-4
+   * - Goals
+     - 4 of 5 items. The die area is measured by the size check, which ran in another group and
+       passed there.
+     - top-signoff-4
+   * - Routing
+     - No verdict. The router's check was killed by the machine's memory while flat timing ran
+       beside it.
+     - top-signoff-4
+   * - DRC
+     - No verdict. It was stopped at 165 of its 495 windows.
+     - top-signoff-4
+   * - Clock, constraint and exception audits
+     - No verdict. Their sessions at SS were stopped before they ended.
+     - top-signoff-4
+   * - Antenna
+     - Not applicable, the kit has no antenna rules
+     - top-signoff-4
+   * - Scan shift, reset and MBIST simulations of the routed netlists
+     - Pass
+     - top-signoff-4
+   * - Floorplan and scan layout check
+     - Pass
+     - top-signoff-4
+   * - Flat timing of both levels
+     - Fail. Setup misses by 14.9 ps at SS on 454 ends in func and mbist. Hold is met (+9.9 ps at
+       FF), and shift is met.
+     - flat-timing-5
+   * - Slice port budgets at the top
+     - Fail, 42 of 112 lines miss and 16 are not timed (see Slices inside the top)
+     - slice-budgets-2
+
+Every one of the 454 ends of flat-timing-5 is a data pin register of a station part behind
+``op_in_data`` or ``acc_in_data``. The input budgets count from the register nearest the mean
+clock arrival. Flat timing takes that mean over the slices' registers too (612.7 ps at SS, against
+585.6 ps over the top's own), so the reference moves about 27 ps later, and the input paths, which
+carry their hold delay cells, lose that time. The top's own timing with the slices' views meets
+the same paths. These ends have not been repaired.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels into ``build/handoff/opstage/`` and
 ``build/handoff/opstage_slice/`` from the routed layouts in ``build/``, and then checks them. It
-builds no layout: run it after ``make signoff`` (see the README), which rebuilds both levels.
+builds no layout, so run it after ``make signoff``, which rebuilds both levels.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +113,8 @@ builds no layout: run it after ``make signoff`` (see the README), which rebuilds
 
 The top's views carry the functional mode, since its constraints have no view mode. The scan
 pins are bounded there by ``set_max_delay`` alone, so time scan shift at your level with
-``opstage_shift.sdc`` on the netlist and its parasitics. The slice's views are exactly the ones
-that the top was built and timed with.
+``opstage_shift.sdc`` on the netlist and its parasitics. The slice's views are the ones that the
+top was built and timed with.
 
 ``make handoff`` checks each folder in 16 steps, which you can repeat with ``make handoff-check``:
 
@@ -62,25 +133,213 @@ that the top was built and timed with.
 1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
 recorded checksum of the slice's slow view that differs from the file.
 
-The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``, whose views are abstract
-and typical only. Every timing figure that involves them is an estimate.
+The last recorded ``make handoff`` (run handoff-first) passed all 16 checks on the layouts of
+top-signoff-3. It has not been run on the final top layout, so the views of that layout have not
+been through these checks yet.
 
-Placement
----------
-
-The outline is about four times as tall as it is wide. Operand and accumulator pins for shared memory
-are on the west edge and those for the tensor array on the east edge, each bit level with the slice
-that uses it, so the tensor array should abut the east edge with its own lane groups in the same
-north-to-south order. The register port, the clock, the resets and the scan pins are on the north
-edge. The unit routes signals on M1 to M7 and keeps M8 and M9 for power, so the SM level can cross it
-on M8 and above only with power.
-
-Clocks and budgets
+Placement and pins
 ------------------
 
-Drive ``clk`` at 1.35 GHz and ``reg_clk`` at up to 200 MHz, with no phase relation between them.
-The interface budgets that the unit was signed off with are below. Each is the part of the cycle that
-the unit leaves to the outside, counted from the mean clock arrival at the unit's port registers.
+The outline is 3.93 times as tall as it is wide. The slices stand in one column between a west
+and an east station strip of 16 um each, with 10 um channels between them and a 30 um band along
+the north edge that holds the register port, the BIST controller and the scan pins. Each data bus
+is split into eight equal lane groups, and lane group s (bits [w(s+1)-1:ws] of a bus of 8w bits)
+stands level with slice s, counted from the north, in the order of that slice's own pins. The
+tensor array should therefore abut the east edge with its own lane groups in the same
+north-to-south order. The pins that reach every slice stand at the middle of their edge, each
+sampled by a register beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Pins
+     - Dir
+     - Width
+     - Place
+   * - **West edge**
+     -
+     -
+     -
+   * - ``clk``
+     - in
+     - 1
+     - Middle of the edge, among the handshake pins
+   * - ``op_in_valid`` / ``op_in_ready``
+     - in / out
+     - 1 each
+     - Middle of the edge
+   * - ``op_in_operand``, ``op_in_format``
+     - in
+     - 1 each
+     - Middle of the edge
+   * - ``op_in_scale``
+     - in
+     - 64
+     - Middle of the edge, for the scale broadcast
+   * - ``op_in_data``
+     - in
+     - 1,024
+     - 128 bits level with each slice
+   * - ``acc_out_valid`` / ``acc_out_ready``
+     - out / in
+     - 1 each
+     - Middle of the edge
+   * - ``acc_out_last``
+     - out
+     - 1
+     - Middle of the edge
+   * - ``acc_out_data``
+     - out
+     - 512
+     - 64 bits level with each slice
+   * - ``acc_out_scale``
+     - out
+     - 64
+     - 8 bits level with each slice
+   * - **East edge**
+     -
+     -
+     -
+   * - ``el_out_valid`` / ``el_out_ready``
+     - out / in
+     - 1 each
+     - Middle of the edge
+   * - ``el_out_operand``, ``el_out_format``, ``el_out_last``
+     - out
+     - 1 each
+     - Middle of the edge
+   * - ``el_out_ref``
+     - out
+     - 2
+     - Middle of the edge
+   * - ``el_out_data``
+     - out
+     - 1,024
+     - 128 bits level with each slice
+   * - ``el_out_scale``
+     - out
+     - 256
+     - 32 bits level with each slice
+   * - ``acc_in_valid`` / ``acc_in_ready``
+     - in / out
+     - 1 each
+     - Middle of the edge
+   * - ``acc_in_aref``, ``acc_in_bref``
+     - in
+     - 2 each
+     - Middle of the edge
+   * - ``acc_in_afree``, ``acc_in_bfree``, ``acc_in_release``
+     - in
+     - 1 each
+     - Middle of the edge
+   * - ``acc_in_data``
+     - in
+     - 2,048
+     - 256 bits level with each slice
+   * - **North edge**
+     -
+     -
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - Along the edge
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1 each
+     - Along the edge
+   * - ``reg_req`` / ``reg_ack``
+     - in / out
+     - 1 each
+     - Along the edge
+   * - ``reg_write``
+     - in
+     - 1
+     - Along the edge
+   * - ``reg_addr``
+     - in
+     - 8
+     - Along the edge
+   * - ``reg_wdata`` / ``reg_rdata``
+     - in / out
+     - 32 each
+     - Along the edge
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - Middle of the edge
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 532 each
+     - The top's chains in chain order from west to east, and each slice chain's pins above the
+       slice pins that they serve
+
+The west edge carries 1,672 pins, the east edge 3,344 and the north edge 1,144. West and east
+pins alternate between M4 and M6, and north pins are on M5 and M7.
+
+The unit routes signals on M1 to M7. The slices use M1 to M6, and the top crosses them on M7,
+which also carries the top's M7 supply straps. M8 and M9 hold only the top's power grid, so the
+SM level can cross the unit on M8 and above with power only.
+
+Clocks and modes
+----------------
+
+Drive ``clk`` at 1.35 GHz (740.7 ps) and ``reg_clk`` at up to 200 MHz (5 ns), with no phase
+relation between them. Every interface but the register port runs on ``clk``. The constraints
+take 25 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, 5% early and late
+derates on cells and nets, and 10% on the SRAM macros.
+
+Two pins select the mode, and they must stay constant within a mode, because every constraint
+set holds them with case analysis and none times them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 16 16 32
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``reg_clk``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 740.7 ps
+     - 5 ns
+     - Normal traffic
+   * - ``mbist``
+     - 0
+     - 0
+     - 740.7 ps
+     - 5 ns
+     - A BIST run in progress. The collars drive the macros at the full core clock.
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - Scan shift, every clock gate held open
+
+The clock pin is at the middle of the west edge, among the handshake pins. From there the farthest
+slice clock pin is 584 um away, against 863 um from the middle of the north edge, so the clock
+tree and the hold padding that its derated length calls for are shorter (Operand staging unit
+specification, section Clock entry and hold, and run clock-entry-study). The top's tree
+balances its station registers against the slices' port registers, using the clock latency of the
+slice views. Each slice has its clock pin at the middle of its north edge.
+
+The interface budgets below count from the clock arrival at a reference register, the top
+register nearest the mean clock arrival over the top's own registers. That mean is 585.6 ps at SS
+on the final layout (run flat-timing-5). The hand-off SDC names that register's clock pin as the
+reference of every budget.
+
+Interface budgets
+-----------------
+
+Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
+``func`` and ``mbist``. Every hold budget is 0 ps. The top meets these budgets in its own timing
+with the slices' views (run top-signoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -104,48 +363,568 @@ the unit leaves to the outside, counted from the mean clock arrival at the unit'
    * - ``reg_*``
      - 2.5 ns
      - Register port on ``reg_clk``
+   * - ``scan_in``, ``scan_out``
+     - 3 ns, in ``shift`` only
+     - Tester to the north pins and back. In ``func`` and ``mbist`` they are bounded by a 10 ns
+       maximum delay with no hold check.
+   * - ``rst_n``, ``reg_rst_n``
+     - Asynchronous
+     - The pin to its synchronizers is bounded at 740.7 ps with no hold check
 
-Every handshake and control pin is sampled by a register beside it, and each data bit by a register
-in the station part level with it, so no pin reaches a clock gate or a ready rule inside the unit.
-Keep the outside part of each path within its budget.
+Paths between ``clk`` and ``reg_clk`` inside the unit are bounded at one core period in both
+directions and have no hold check. Keep the outside part of each path within its budget.
 
-Receivers on el_out and acc_out
--------------------------------
+Handshakes
+----------
+
+Every handshake and control pin is sampled by one register beside it, at the middle of its edge,
+and only that register's net runs north and south to the station parts. Each data bit is
+captured by a register in the station part level with it. No pin reaches a clock gate or a ready
+rule inside the unit.
+
+On ``op_in`` and ``acc_in`` a beat is transferred at a rising edge of ``clk`` at which valid and
+ready are both high. The sender must keep valid, the data and the side fields unchanged until the
+beat is transferred. The unit can lower ready in any cycle.
 
 ``el_out_ready`` and ``acc_out_ready`` have a ready latency of two cycles, and every beat that the
 unit presents is taken (the cycle table is in Operand staging unit interface, section Handshakes).
-A receiver that lowers ready in cycle t can still receive beats in cycles t and t+1, so it must keep
-two places free whenever it lowers ready. This replaces the same-cycle rule of the unit's first
-revision, in which a beat refused by ready low stayed on the pins. A receiver built for that rule
-loses up to two beats each time it lowers ready. The tensor array on ``el_out`` and the register
-file path on ``acc_out`` both receive under the new rule.
+A receiver that lowers ready in cycle t can still receive beats in cycles t and t+1, so it must
+keep two places free whenever it lowers ready. This replaces the same-cycle rule of the unit's
+first revision, in which a beat refused by ready low stayed on the pins. A receiver built for that
+rule loses up to two beats each time it lowers ready. The tensor array on ``el_out`` and the
+register file path on ``acc_out`` must both receive under the new rule.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and
+asynchronous at the pin, and each passes through a two-stage synchronizer into its own clock
+domain, so you can release them at any time. Hold ``rst_n`` low for at least 16 ``clk`` cycles
+and ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles, with the clocks running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Bound
+     - Limit
+     - Measured in RTL
+   * - ``rst_n`` falling to closed ports
+     - 6 cycles at most
+     - 6 cycles (run bench-ready-latency)
+   * - ``rst_n`` rising to the core out of reset
+     - 8 cycles at most
+     - Ports open after 6 cycles (run bench-ready-latency)
+
+While the core is in reset, ``op_in_ready``, ``acc_in_ready``, ``el_out_valid`` and
+``acc_out_valid`` are low, and every tile, set and BIST result is dropped. The core reset leaves
+the register port running, and ``reg_rst_n`` leaves traffic and a BIST run running. A beat or
+access offered in the first cycle after a reset ends is taken once the logic is ready. The
+routed netlists leave no control output unknown after reset (run top-signoff-4).
 
 What the tensor array must do
 -----------------------------
 
-* Hold the column scales of a B block from their beats until the block is complete (at most three beats
-  later), and take Rb from beats 4 to 7 of the tile's first block.
-* Name the reference sets of each accumulator tile with ``acc_in_aref`` and ``acc_in_bref``, and free
-  them with ``acc_in_afree`` and ``acc_in_bfree`` on the last tile that uses them.
-* For a sum over several K tiles, realign the running sum to each new pair's references and free the
-  older sets with release-only beats, so ingress never waits for a set that only the finished sum could
-  free.
-* Hold the elements of a requantized strip until its sixteen scales have arrived in its first sixteen
-  beats.
-
-Test
-----
-
-Run memory BIST by writing 1 to CTRL bit 0 while the unit is idle, poll STATUS until bist_done is set,
-and read the 96 BIST_RESULT words. A command while tiles are staged or reference sets are in use is
-refused with bist_refused and does not disturb traffic.
-
-For scan, hold ``scan_mode`` high, run both clocks at 100 MHz, and shift with ``scan_en`` high through
-the 532 chains on ``scan_in`` and ``scan_out`` (116 of the top level, 52 of each slice). The chain
-order of each slice and of the top is written with the netlist.
+* Hold the column scales of a B block from their beats until the block is complete (at most
+  three beats later), and take Rb from beats 4 to 7 of the tile's first block.
+* Name the reference sets of each accumulator tile with ``acc_in_aref`` and ``acc_in_bref``, and
+  free them with ``acc_in_afree`` and ``acc_in_bfree`` on the last tile that uses them.
+* For a sum over several K tiles, realign the running sum to each new pair's references and free
+  the older sets with release-only beats, so ingress never waits for a set that only the finished
+  sum could free.
+* Hold the elements of a requantized strip until its sixteen scales have arrived in its first
+  sixteen beats.
 
 Power
 -----
 
-The unit's IR-drop share is 2% of the supply at the top level and 1% inside each slice. Feed its M9
-grid from the SM's bump array at the pitch that the specification states.
+The unit's grid is fed from the SM's bump array on M9. The bumps stand 43.2 um apart for each net
+in both directions, in columns of VDD and VSS bumps that alternate 21.6 um apart across the width.
+Each bump is a 16 um pad centred over a VDD/VSS strap pair of the top's grid. The array starts at
+the first strap pair on M9 (across the width) and on M8 (along the height) whose pad lies on the
+die, and your bump array must land on the same points, because the IR figures below were taken
+with current entering there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Use
+   * - M1 to M6
+     - Signals. The slices bring their supply up as M6 straps.
+   * - M7
+     - Signals of the top, and supply straps 0.544 um wide, a VDD/VSS pair every 8.64 um, joined
+       to the slices' M6 straps
+   * - M8, M9
+     - Supply only. Straps 1.7 um wide and 1.0 um apart, a VDD/VSS pair every 5.4 um, eight pairs
+       to a bump pitch
+
+The specification's limit on static IR drop is 3% of the supply on each rail. It is shared
+between the levels because their drops add, so a slice may drop 1% and the top 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Level
+     - Limit
+     - Static IR drop
+     - Conditions
+   * - Slice
+     - 1%
+     - 0.82%
+     - 104.0 mW (run slice-signoff-6). The drop was reported by run slice-signoff-5 on the same
+       layout, and run slice-signoff-6 passed the same check.
+   * - Top
+     - 2%
+     - 1.62%
+     - 895 mW, each slice counted at its own 104 mW, with ideal supplies at 3,312 VDD and 2,730
+       VSS feed points under the pads (run top-signoff-4, grouped runs)
+
+The figures leave out any drop in the bumps and above them. The power comes from activity of the
+gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
+at estimated figures (see SRAM macros).
+
+Scan
+----
+
+Every flop of the unit is a scan flop on one of 532 chains, stitched by location inside each slice
+and at the top. Register-port flops on ``reg_clk`` form chains of their own, and no chain ends on
+the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Chains
+     - 532, of which 116 belong to the top and 52 to each slice
+   * - Ports
+     - ``scan_in[531:0]``, ``scan_out[531:0]``
+   * - Numbering
+     - Chains 0 to 115 belong to the top. Chain 116 + 52s + i is chain i of slice s.
+   * - Longest chain
+     - Slice 255 flops, top 284 flops, against the specification's limit of 300 (run
+       top-signoff-4)
+   * - Shift clocks
+     - ``clk`` and ``reg_clk`` at 100 MHz
+   * - Tester budget in shift
+     - 3 ns on each side of the 10 ns period
+
+To shift, hold ``scan_mode`` high, which keeps every clock gate open, set ``scan_en`` high and run
+both clocks at 100 MHz. A slice chain passes straight through the top between its north pin pair
+and the slice. Every chain was shifted with its expected length in the netlist simulation of the
+routed layouts (run top-signoff-4).
+
+The chain order is given by the netlists. Chain i of a level runs from ``scan_in[i]`` through the
+scan inputs of its flops to ``scan_out[i]``, in ``opstage.v`` for the top's chains and in
+``opstage_slice.v`` for each slice's, and no separate order file is delivered.
+
+Note that no mode of the constraints holds ``scan_mode`` high with ``scan_en`` low, so capture
+cycles have no timing mode of their own at either level.
+
+Memory BIST
+-----------
+
+BIST is run through the register port. Write 1 to CTRL bit 0 while the unit is idle, with no
+reference set in use, no tile or strip in any slice and nothing in flight at the ports. Then poll
+STATUS until bist_done is set, and read bist_pass and the BIST_RESULT words. If the unit is not
+idle, the command is refused, bist_refused is set and traffic goes on undisturbed, so
+check bist_refused while you poll. A command
+during a run is ignored, and register accesses are served during a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x01
+     - CTRL
+     - WO
+     - Bit 0: writing 1 starts a BIST run. Reads 0
+   * - 0x02
+     - STATUS
+     - RO
+     - Bit 0 bist_busy, bit 1 bist_done, bit 2 bist_pass, bit 3 bist_refused, bit 8 ref_error
+   * - 0x04
+     - BIST_CYCLES
+     - RO
+     - Core cycles from the command to the end of the last run
+   * - 0x10 + 12s + m
+     - BIST_RESULT
+     - RO
+     - Bit 8 fail, bits [6:0] first failing address, for macro m of slice s
+
+bist_done stays high from the end of a run until the next command. bist_pass means that all 96
+macros passed and is valid while bist_done is high. During a run ``op_in_ready``,
+``acc_in_ready``, ``el_out_valid`` and ``acc_out_valid`` are low. Afterwards every slot, plane and
+buffer is empty, and every reference set is free and unwritten. A core reset aborts a run and
+clears STATUS and the results.
+
+A run tests all 96 macros in parallel with March C-, first on a solid background and then on a
+checkerboard. The 64-word macros skip addresses 64 to 127. The words of slice s lie at 0x10 + 12s
+to 0x1B + 12s, so slice 0 takes 0x10 to 0x1B and slice 7 takes 0x64 to 0x6F. Macro m within a
+slice is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 28 20
+
+   * - m
+     - Macro
+     - Type
+     - Addresses tested
+   * - 0, 1
+     - A slot 0, lanes 0 to 7 and lanes 8 to 15
+     - ``fakeram7_128x64``
+     - 0 to 127
+   * - 2, 3
+     - A slot 1, lanes 0 to 7 and lanes 8 to 15
+     - ``fakeram7_128x64``
+     - 0 to 127
+   * - 4 to 7
+     - B slots 0 and 1, in the same order
+     - ``fakeram7_128x64``
+     - 0 to 127
+   * - 8
+     - Row scale bank
+     - ``fakeram7_128x64``
+     - 0 to 127
+   * - 9
+     - Column scale bank
+     - ``fakeram7_128x64``
+     - 0 to 127
+   * - 10, 11
+     - Accumulator buffers 0 and 1
+     - ``fakeram7_64x256``
+     - 0 to 63
+
+A fail at address 37 of macro 5 in slice 3 sets bit 8 of the word at address 0x39 and gives 37 in
+its bits [6:0]. That is the fault planted in the netlist simulation of run top-signoff-4, which
+found it there and the other 95 macros passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Cycles for one run on all 96 macros
+     - 20,000
+     - 2,764 in RTL (run slice-signoff-6) and on the routed netlists (run top-signoff-4)
+   * - Results checked
+     - All 96
+     - All 96 in RTL (run slice-signoff-6) and on the routed netlists, with the planted fault
+       found (run top-signoff-4)
+
+SRAM macros
+-----------
+
+The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``. Their views are an
+abstract and a typical-only Liberty view, so the constraints derate their delays by 10% early and
+late and grow their setup and hold times by 10%. The GDS holds them as empty cells, and the sign-off
+DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-6), so you must merge
+the macro layouts and check them at your level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - Macro
+     - Size
+     - Count
+     - Power for IR analysis
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6 um
+     - 10 a slice, 80 in all
+     - 1.5 mW, the specification's estimate
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - 2 a slice, 16 in all
+     - 3 mW, the specification's estimate
+
+The following figures rest on those views and are therefore estimates:
+
+* The timing of every path into and out of a macro, which the sign-off timer marks as an estimate
+  (run slice-signoff-6), and with it the slice's setup and hold slack on those paths.
+* The setup margin of the macro address, data-in and enable inputs in ``func``, 96.4 ps at its
+  worst (write data of slice 5's accumulator buffer) against the specification's 60 ps (run
+  flat-timing-5).
+* The power of each macro, and with it the slice's 104.0 mW (run slice-signoff-6), the top's
+  895 mW and both IR drop figures (runs slice-signoff-6 and top-signoff-4).
+* The MBIST results, which come from simulation models of the two macros.
+
+Slices inside the top
+---------------------
+
+The slices are merged into the top's GDS, and you do not place them yourself. This section gives
+their abstract, the budgets that the slice was signed off against and where the top holds them, for
+checks that you run on the slices inside the unit.
+
+Abstract and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice abstract is 217.62 x 108.81 um with 829 signal pins, M4 on its west and east edges and
+M5 on its north edge. Each pin is 0.5 um deep, so the top's wires land on its outer end. The slice
+routes on M1 to M6. Its clock pin, ``scan_en`` and ``scan_mode`` stand at the middle of the north
+edge, and its west and east handshakes at the middle of their edges.
+
+Each budget counts from the clock arrival at the slice's reference register, the register nearest
+the mean clock arrival of the slice's registers, its late arrival for setup and its early arrival
+for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 10 17 17
+
+   * - Group
+     - Ports
+     - Edge
+     - Setup budget
+     - Hold budget
+   * - ``op_*`` in
+     - ``op_valid``, ``op_operand``, ``op_format``, ``op_data[127:0]``
+     - West
+     - 300 ps
+     - 0 ps
+   * - ``sc_*`` in
+     - ``sc_word[63:0]``
+     - West
+     - 300 ps
+     - 0 ps
+   * - ``q_*`` in
+     - ``q_hold``
+     - West
+     - 300 ps
+     - 0 ps
+   * - ``op_*`` out
+     - ``op_hold_a``, ``op_hold_b``
+     - West
+     - 400 ps
+     - 0 ps
+   * - ``q_*`` out
+     - ``q_valid``, ``q_data[63:0]``, ``q_scale[7:0]``, ``q_last``
+     - West
+     - 400 ps
+     - 0 ps
+   * - ``el_*`` in
+     - ``el_hold``
+     - East
+     - 300 ps
+     - 0 ps
+   * - ``acc_*`` in
+     - ``acc_valid``, ``acc_data[255:0]``, ``acc_aref[1:0]``, ``acc_bref[1:0]``,
+       ``acc_afree``, ``acc_bfree``, ``acc_release``
+     - East
+     - 300 ps
+     - 0 ps
+   * - ``el_*`` out
+     - ``el_valid``, ``el_data[127:0]``, ``el_scale[31:0]``, ``el_operand``, ``el_format``,
+       ``el_last``, ``el_ref[1:0]``
+     - East
+     - 400 ps
+     - 0 ps
+   * - ``acc_*`` out
+     - ``acc_hold``, ``acc_error``
+     - East
+     - 400 ps
+     - 0 ps
+   * - ``bist_*`` in
+     - ``bist_start``, ``bist_sel[3:0]``
+     - North
+     - 300 ps
+     - 0 ps
+   * - ``bist_*`` out
+     - ``bist_busy``, ``bist_refused``, ``bist_done``, ``bist_fail``, ``bist_fail_addr[6:0]``
+     - North
+     - 400 ps
+     - 0 ps
+   * - ``rst_n`` in
+     - ``rst_n``
+     - North
+     - 300 ps
+     - 0 ps
+   * - ``scan_*`` in
+     - ``scan_in[51:0]``
+     - North
+     - 5,000 ps in ``shift``
+     - 0 ps in ``shift``
+   * - ``scan_*`` out
+     - ``scan_out[51:0]``
+     - North
+     - 5,000 ps in ``shift``
+     - 0 ps in ``shift``
+
+Every slice port is registered inside the slice and faces a station register in the part beside
+it, so no path between a slice and the top crosses more than a slice edge and a station strip
+(Operand staging unit specification, section Handshakes at the pins and the slices). The input
+budget of 300 ps covers that station register's clock-to-output (about 120 ps for a scan flop at
+SS), a short repeated wire and 30 ps of skew to the mean arrival, and leaves the slice 416 ps of
+the period after the 25 ps of setup uncertainty. The output budget of 400 ps covers the wire, the
+station's enable logic and its setup, and leaves the slice about 316 ps for its clock-to-output and
+wire.
+
+Signals that run the height of the top reach the slices through relay registers. The core reset
+tree, the BIST command and results and the station flags cross in hops of about two slices (about
+240 um at the slice pitch of 118.81 um), so each slice pin is also driven or sampled by a register
+close to it (Operand staging unit specification, section Relays across the height). The nets of the
+pin registers at the middle of the top's edges run up to 450 um, but they end at the parts' clock
+gates and queue writes and never at a slice pin (Operand staging unit specification, section
+Pin-to-part budget).
+
+The scan pins and the mode pins are the exceptions:
+
+* In ``shift`` the top passes scan data straight through to the slice, so each side gets half of
+  the 10 ns period. In ``func`` and ``mbist`` the scan pins carry no data and are bounded by a
+  10 ns maximum delay with no hold check.
+* ``scan_en`` and ``scan_mode`` are held by case analysis in every mode (0 in ``func`` and
+  ``mbist``, 1 in ``shift``), so they are never timed and the top must hold them at the same
+  values. The slice's views leave them free, with 300 ps on ``scan_in``, ``scan_en`` and
+  ``scan_mode`` and 400 ps on ``scan_out``, only so that the views carry the arcs of both the
+  functional and the scan paths.
+* ``rst_n`` at the slice is a synchronous input from the top's synchronized and relayed reset tree,
+  and it carries the ordinary 300 ps input budget. Only the top's own reset pins are asynchronous.
+
+Placements
+~~~~~~~~~~
+
+The eight slices stand in one column at the same x, unmirrored, from north to south. The origins
+are those of the final top layout (run top-signoff-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Channel south of it holds
+   * - ``u_slice0``
+     - 16.032, 841.920
+     - N
+     - No relay
+   * - ``u_slice1``
+     - 16.032, 723.072
+     - N
+     - North relay and north half relay
+   * - ``u_slice2``
+     - 16.032, 604.224
+     - N
+     - No relay
+   * - ``u_slice3``
+     - 16.032, 485.376
+     - N
+     - Core reset synchronizer and middle relay
+   * - ``u_slice4``
+     - 16.032, 366.720
+     - N
+     - No relay
+   * - ``u_slice5``
+     - 16.032, 247.872
+     - N
+     - South half relay
+   * - ``u_slice6``
+     - 16.032, 129.024
+     - N
+     - No relay
+   * - ``u_slice7``
+     - 16.032, 10.176
+     - N
+     - No relay, a 10 um band at the south edge
+
+Each slice also has a BIST stage beside it, and slice s takes lane group s of every bus.
+
+Slice budget check
+~~~~~~~~~~~~~~~~~~
+
+The slice is signed off against these budgets (run slice-signoff-6). The top meets timing against
+the slice's own timing views (run top-signoff-4), which give each slice pin the slice's real
+internal delay. The top's flow repairs against those views and never against the 300 ps and
+400 ps budgets.
+
+The slice budget check (``make slice-budgets``, run slice-budgets-2) fails on the final top. Of
+the 112 lines (eight slices, fourteen groups), 54 meet their budgets, 42 miss one and 16 hold slice
+outputs that the check does not time in shift. It ran on the views in func, mbist and shift at SS
+and FF. The typical corner and the flat variant were not run on this layout. The worst margin of
+each group over the eight slices and six sessions is below, and a negative margin is a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Group
+     - Worst setup margin (ps)
+     - Worst hold margin (ps)
+     - Lines not met
+   * - ``op_*`` in
+     - -154.8 (``u_slice6`` ``op_valid``, shift SS)
+     - +20.6
+     - 8
+   * - ``op_*`` out
+     - -54.4 (``u_slice1`` ``op_hold_a``, func SS)
+     - -1.6 (``u_slice2`` ``op_hold_a``, func FF)
+     - 7
+   * - ``sc_*`` in
+     - -103.7 (``u_slice5`` ``sc_word[51]``, shift SS)
+     - +29.1
+     - 8
+   * - ``q_*`` in
+     - +70.9
+     - +41.8
+     - 0
+   * - ``q_*`` out
+     - -109.7 (``u_slice0`` ``q_data[53]``, func SS)
+     - -75.8 (``u_slice0`` ``q_data[5]``, func SS)
+     - 8, not timed in shift
+   * - ``el_*`` in
+     - +44.8
+     - +53.0
+     - 0
+   * - ``el_*`` out
+     - -149.6 (``u_slice2`` ``el_scale[12]``, func SS)
+     - -75.1 (``u_slice2`` ``el_data[98]``, func SS)
+     - 8, not timed in shift
+   * - ``acc_*`` in
+     - -123.5 (``u_slice1`` ``acc_data[1]``, shift SS)
+     - +34.3
+     - 8
+   * - ``acc_*`` out
+     - -84.4 (``u_slice1`` ``acc_hold``, func SS)
+     - -8.1 (``u_slice3`` ``acc_error``, func SS)
+     - 6
+   * - ``bist_*`` in
+     - +104.1
+     - +30.0
+     - 0
+   * - ``bist_*`` out
+     - +0.2
+     - -12.0 (``u_slice1`` ``bist_busy``, func FF)
+     - 4
+   * - ``rst_n`` in
+     - +34.1
+     - +55.8
+     - 0
+   * - ``scan_*`` in
+     - +54.0
+     - +14.6
+     - 0
+   * - ``scan_*`` out
+     - -112.4 (``u_slice7`` ``scan_out[32]``, shift SS)
+     - +46.3
+     - 1
+
+The worst input lines are in shift, where the period is 10 ns and the top's flow leaves the
+slices' functional inputs unrepaired. The outputs miss where the top's capturing registers stand
+far from the slice pin or behind delay cells. The check does not time the slices' data and scale
+outputs (``el_data``, ``el_scale``, ``q_data``, ``q_scale``) in shift, because its sessions take no
+clock through the station clock gates that ``scan_mode`` holds open, and these are its 16 failing
+lines. Flat timing, which does carry the clock through those gates, meets shift (run
+flat-timing-5). Closing the budgets needs the top's flow to time the slice pins against them, and
+that has not been done. Until then the top's timing rests on the slice views, so time the slices
+inside the unit with the views as delivered.
