@@ -95,10 +95,17 @@ if {$source eq "flat"} {
   set_timing_derate -late 1.10 -cell_check $sram_cells
 }
 
+# Keep the clock through the clock gates that the constraints will hold
+source [file join [file dirname [info script]] clock_gates.tcl]
+if {[catch {keep_gated_clocks} clock_gates]} {
+  error "budgets: $session $clock_gates"
+}
+
 # Read the top's constraints on the built tree
 source [file join [file dirname [info script]] budget_constraints.tcl]
 read_constraints_on_tree $::env(TOP_SDC) $mode
-progress "constraints read"
+lassign [settle_clock_gates $clock_gates] held_open held_closed
+progress "constraints read, [llength $clock_gates] clock gates, $held_open held open, $held_closed held closed"
 
 # Find the timing pin of a slice port
 # With the views this is the pin itself. Flat, the top's figure is taken at the slice's nearest
