@@ -105,7 +105,8 @@ $(eval $(call flat_layout,top,$(TOP_DEF),$(MACRO_LEFS) $(SLICE_LEF)))
 # The first run lacks the slice parasitics. The second times the functional mode at the slow corner
 # with the core clock 200 ps faster, which must take the SRAM inputs below their margin. The third
 # times shift at the slow corner with one clock gate of the top held closed at its enable pins,
-# which must leave the registers behind it untimed.
+# which must leave the registers behind it untimed. The fourth sets the core budgets without a
+# reference register, which the session must refuse.
 FLAT_BAD_DIR    = $(FLAT_DIR)/bad
 FLAT_BAD_PERIOD = 540.7
 
@@ -144,5 +145,15 @@ flat-timing-bad:
 	  test $$status -ne 0 && tail -1 $(FLAT_BAD_DIR)/closed/summary.txt | grep -qx "FAIL: flat-timing" \
 	  && grep -q "clock_gates_held_closed 1$$" $(FLAT_BAD_DIR)/closed/summary.txt \
 	  && grep -q "register_clock_pins_top .*FAIL" $(FLAT_BAD_DIR)/closed/summary.txt \
-	  && echo "PASS: flat-timing-bad, the missing SPEF, the SRAM inputs under their margin and the untimed registers were all caught" \
 	  || { echo "FAIL: flat-timing-bad, the registers behind the closed clock gate were not caught"; exit 1; }
+	@echo "flat-timing-bad: functional run with the core budgets set without a reference register"
+	@sed 's/^set core_edge \[at_mean_arrival clk\]$$/set core_edge [list -clock clk]/' $(FLAT_SDC) > $(FLAT_BAD_DIR)/unreferenced.sdc
+	@grep -q "^set core_edge \[list -clock clk\]$$" $(FLAT_BAD_DIR)/unreferenced.sdc \
+	  || { echo "FAIL: flat-timing-bad, the core budget reference line was not found in $(FLAT_SDC)"; exit 1; }
+	@$(MAKE) --no-print-directory flat-func_slow FLAT_DIR=$(FLAT_BAD_DIR)/unreferenced FLAT_SDC=$(FLAT_BAD_DIR)/unreferenced.sdc \
+	  JOINED_SPEF=$(if $(TOP_SPEF),$(FLAT_BAD_DIR)/tight/opstage_joined.spef) FLAT_THREADS=$$(( $(FLAT_JOBS) * $(FLAT_THREADS) )) \
+	  > $(FLAT_BAD_DIR)/unreferenced.out 2>&1; status=$$?; \
+	  grep "port budget" $(FLAT_BAD_DIR)/unreferenced.out; \
+	  test $$status -ne 0 && grep -q "the constraints set no port budget on clk" $(FLAT_BAD_DIR)/unreferenced.out \
+	  && echo "PASS: flat-timing-bad, the missing SPEF, the SRAM inputs under their margin, the untimed registers and the budgets without a reference were all caught" \
+	  || { echo "FAIL: flat-timing-bad, the budgets without a reference register were not caught"; exit 1; }

@@ -126,6 +126,12 @@ def main():
             show(figures, prefix + "partially_unannotated_drivers")
             report(prefix + "annotation", "not judged, the top was read without parasitics (development run)")
         show(figures, prefix + "unannotated_drivers")
+        # Port budgets count from the top register nearest the top registers' mean clock arrival
+        for clock in ("clk", "reg_clk"):
+            name = prefix + f"budget_{clock}"
+            judge(figures, name + "_top_registers", "more than 0", lambda value: value > 0)
+            for figure in ("top_mean_ps", "reference_pin", "reference_ps", "all_registers_pin", "all_registers_ps"):
+                show(figures, name + "_" + figure)
         if session == args.margin_session:
             for pin_class in ("addr_in", "wd_in", "we_in", "ce_in"):
                 name = prefix + f"macro_{pin_class}"

@@ -82,67 +82,103 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# Mark the clock gates' enable pins don't care before the constraints hold them
-# The timer drops the ASAP7 gate's unconditional clock arc when ENA or SE is held at 1, because
-# a conditional arc then applies, and those arcs carry only the falling edge. Every register
-# behind a gate would lose its clock in shift, where scan_mode holds SE at 1. A don't-care pin
-# keeps the unconditional arc. This must come before the constraints, whose port budgets take
-# the mean clock arrival of the registers.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set gate_pins [get_pins -quiet -of_objects $clock_gates -filter "lib_pin_name == ENA || lib_pin_name == SE"]
-if {[llength $gate_pins] != 2 * [llength $clock_gates]} {
-  error "flat: $session found [llength $gate_pins] enable pins on [llength $clock_gates] clock gates"
+# Keep the clock through the clock gates that the constraints will hold
+source [file join [file dirname [info script]] clock_gates.tcl]
+if {[catch {keep_gated_clocks} clock_gates]} {
+  error "flat: $session $clock_gates"
 }
-if {[llength $gate_pins] > 0} {
-  set_logic_dc $gate_pins
+
+# Find the top register nearest the mean clock arrival of the top's own registers
+# The constraints count each port budget from the register nearest the mean clock arrival. Flat,
+# the slices' registers join that mean and move it later than the top's sign-off and its hand-off
+# constraints have it, which would time the unit against another outside world. Each budget here
+# takes the reference that the top's sign-off takes, where the slices are blocks.
+proc top_reference {clock} {
+  if {[info exists ::top_reference($clock)]} {
+    return $::top_reference($clock)
+  }
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    error "flat: $::session clock $clock is not propagated when the port budgets are set"
+  }
+  set ranked {}
+  set sum 0.0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match u_slice*/* $name] || [string match fakeram7_* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) >= 1e6} {
+      continue
+    }
+    set time [expr {($early + $late) / 2}]
+    set sum [expr {$sum + $time}]
+    lappend ranked [list $time $name $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "flat: $::session found no top register on $clock for the port budgets"
+  }
+  set mean [expr {$sum / [llength $ranked]}]
+  set ranked [lmap row $ranked {linsert $row 0 [expr {abs([lindex $row 0] - $mean)}]}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset time name pin
+  figure budget_${clock}_top_registers [llength $ranked]
+  figure budget_${clock}_top_mean_ps [format %.2f $mean]
+  figure budget_${clock}_reference_pin $name
+  figure budget_${clock}_reference_ps [format %.2f $time]
+  set ::top_reference($clock) $pin
+  return $pin
+}
+
+# Put the top's reference into every budget that names one
+proc top_budget {arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} {
+    return $arguments
+  }
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  set given [lindex $arguments $at+1]
+  if {![info exists ::top_reference($clock)]} {
+    set early [get_property $given arrival_min_rise]
+    set late  [get_property $given arrival_max_rise]
+    figure budget_${clock}_all_registers_pin [get_full_name $given]
+    figure budget_${clock}_all_registers_ps [format %.2f [expr {($early + $late) / 2}]]
+  }
+  lset arguments $at+1 [top_reference $clock]
+  return $arguments
+}
+
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay {args} {
+  sdc_set_input_delay {*}[top_budget $args]
+}
+proc set_output_delay {args} {
+  sdc_set_output_delay {*}[top_budget $args]
 }
 
 # Read the constraints on the built trees
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $::env(FLAT_SDC)
+rename set_input_delay {}
+rename set_output_delay {}
+rename sdc_set_input_delay set_input_delay
+rename sdc_set_output_delay set_output_delay
+foreach clock {clk reg_clk} {
+  if {![info exists ::top_reference($clock)]} {
+    error "flat: $session the constraints set no port budget on $clock"
+  }
+}
+progress "port budgets count from [get_full_name $::top_reference(clk)] and [get_full_name $::top_reference(reg_clk)]"
 
 # Settle each clock gate by the values that the constraints hold at its enable pins
-# A gate held open keeps the clock, and its enable checks are disabled as the constant had them.
-# A gate held closed gets its zeros back, so the clock stops there.
-proc held_value {pin} {
-  set value [sta::pin_case_logic_value $pin]
-  if {$value ne "X"} {
-    return $value
-  }
-  set iterator [$pin connected_pin_iterator]
-  while {[$iterator has_next]} {
-    set other [$iterator next]
-    if {[$other is_driver]} {
-      set value [sta::pin_sim_logic_value $other]
-    }
-  }
-  $iterator finish
-  return $value
-}
-
-set open_gates {}
-set closed_pins {}
-foreach gate $clock_gates {
-  set pins [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"]
-  set values [lmap pin $pins {held_value $pin}]
-  if {1 in $values} {
-    lappend open_gates $gate
-  } elseif {$values eq {0 0}} {
-    lappend closed_pins {*}$pins
-  }
-}
-if {[llength $open_gates] > 0} {
-  set_disable_timing -from CLK -to ENA $open_gates
-  set_disable_timing -from CLK -to SE $open_gates
-}
-if {[llength $closed_pins] > 0} {
-  set_logic_zero $closed_pins
-}
+lassign [settle_clock_gates $clock_gates] held_open held_closed
 figure clock_gates [llength $clock_gates]
-figure clock_gates_held_open [llength $open_gates]
-figure clock_gates_held_closed [expr {[llength $closed_pins] / 2}]
-progress "[llength $clock_gates] clock gates, [llength $open_gates] held open, [expr {[llength $closed_pins] / 2}] held closed"
+figure clock_gates_held_open $held_open
+figure clock_gates_held_closed $held_closed
+progress "[llength $clock_gates] clock gates, $held_open held open, $held_closed held closed"
 
 # Propagate only the clocks that the constraints left ideal
 # Propagating a clock again makes the timer redo every delay, which takes minutes at this size.
