@@ -334,6 +334,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - slice-budgets-3
+     - top
+     - slice port budgets on the routed top (rclk-3), views, every pin timed in shift
+     - -154.8 (budget)
+     - 58 of 112 lines miss
+     - -75.8 (budget)
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -375,3 +385,4 @@ Records
    top-signoff-4
    landing-trial-8
    landing-trial-9
+   slice-budgets-3
