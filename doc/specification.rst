@@ -232,8 +232,10 @@ Pin-to-part budget
 The net of each pin register runs from the middle of its edge up to 450 um north or south, on M6 and
 M7 along the station strip and over the slices, to the clock gates and queue writes of the farthest
 part, and it has one cycle. The estimate below leaves about 520 ps for the repeated wire and the
-fan-out. The figures of the last column are to be measured on the routed top of the restaged
-handshakes.
+fan-out. The last column is the worst pin register path of the routed top (run top-signoff-5,
+``el_permit`` to the element output clock gate of slice 0, functional mode at SS), whose cell and wire delays carry the
+derates. The part's clock gate is clocked 198.4 ps ahead of the pin register, so the gate costs far
+more than estimated, and the shorter wire than estimated makes up for it.
 
 .. list-table::
    :header-rows: 1
@@ -250,16 +252,48 @@ handshakes.
      - 25
    * - Derates, 5% on cells and nets
      - about 65
-     - to be measured on the routed top
+     - within the figures below
    * - Clock-to-output of the pin register
      - about 50
-     - to be measured on the routed top
+     - 51.1
    * - Setup of the part's clock gate and its earlier clock
      - about 80
-     - to be measured on the routed top
-   * - Left for 450 um of repeated M7 wire and the fan-out
+     - 227.1 (setup 55.6, the gate's clock 198.4 earlier, less 26.9 of common clock path)
+   * - Repeated wire and the fan-out
      - about 520
-     - to be measured on the routed top
+     - 413.5
+   * - Slack
+     - 0
+     - +24.0
+
+The worst path of each handshake and control pin register on the same layout, in func at SS (run
+top-signoff-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Pin register
+     - Worst end
+     - Slack (ps)
+   * - ``el_permit``
+     - Element output clock gate, slice 0
+     - +24.0
+   * - ``op_taken``
+     - BIST start register, slice 0
+     - +25.1
+   * - ``acc_taken``
+     - Accumulator queue entry clock gate, slice 1
+     - +55.1
+   * - ``op_format``
+     - Operand queue entry, slice 7
+     - +72.0
+   * - ``op_operand``
+     - Operand queue entry, slice 0
+     - +103.3
+   * - ``acc_permit``
+     - Result output clock gate, slice 0
+     - +108.3
 
 Clocks and resets
 -----------------

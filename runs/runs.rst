@@ -344,6 +344,26 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - flat-timing-6
+     - both, flat
+     - flat timing of the final layouts, budgets from the top's own reference register, every mode clean
+     - +6.1
+     - 0
+     - +9.9 (fast)
+     - 0
+     - not run
+     - 86.0% (38.0% outside the slices)
+
+   * - handoff-2
+     - both
+     - make handoff on the final layouts, 16 of 16 checks
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -386,3 +406,5 @@ Records
    landing-trial-8
    landing-trial-9
    slice-budgets-3
+   flat-timing-6
+   handoff-2
