@@ -127,8 +127,8 @@ ci-power-sources:
 	$(MAKE) --no-print-directory power-sources-check power-sources-bad
 
 # Show the slice budget check failing on its bad case
-# The check itself fails on the routed top (42 slice and port group lines miss a budget, run
-# slice-budgets-2), so it runs in make signoff and its result is listed in the README.
+# The check itself fails on the routed top (58 slice and port group lines miss a budget, run
+# slice-budgets-3), so it runs in make signoff and its result is listed in the README.
 ci-slice-budgets:
 	$(MAKE) --no-print-directory slice-budgets-bad
 
