@@ -364,6 +364,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - slice-signoff-7
+     - slice
+     - whole sign-off run at fe5b0d4, SIGNOFF PASS (28 checks)
+     - +41.8
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0
+     - 217.62 x 108.81 um
+
 Records
 -------
 
@@ -408,3 +418,4 @@ Records
    slice-budgets-3
    flat-timing-6
    handoff-2
+   slice-signoff-7
