@@ -71,5 +71,14 @@ setup margin in func is 96.4 ps at its worst (``u_slice5/u_accum.u_buffer0.u_mac
 limit 60 ps), an estimate on the macros' typical-only views. SLVT cells are 5.70% of the top's,
 2.86% of the slice's and 3.56% of the unit's.
 
-``make flat-timing-bad`` runs four bad inputs, the fourth new here: constraints whose core budgets
-name no reference register, which the sessions must refuse.
+``make flat-timing-bad`` (one session at a time with four threads, 45 minutes) caught each of
+its four bad inputs, the fourth new here: constraints whose core budgets name no reference
+register, which the session must refuse.
+
+.. code-block:: text
+
+   flat-timing-bad: shift run with one clock gate of the top held closed
+   flat-timing: 1 checks failed: flat_shift_slow_register_clock_pins_top
+   flat-timing-bad: functional run with the core budgets set without a reference register
+   Error: flat_timing.tcl, 173 flat: func_slow the constraints set no port budget on clk
+   PASS: flat-timing-bad, the missing SPEF, the SRAM inputs under their margin, the untimed registers and the budgets without a reference were all caught
