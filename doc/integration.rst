@@ -14,11 +14,13 @@ around it and to test it.
 Sign-off status
 ---------------
 
-The slice is signed off. Its whole sign-off run (run slice-signoff-6) ended with SIGNOFF PASS on
+The slice is signed off. Its whole sign-off run (run slice-signoff-7) ended with SIGNOFF PASS on
 28 checks, with setup +41.8 ps at SS and hold +9.8 ps at FF in every mode.
 
-The top is not signed off yet. The top's sign-off runs so far are grouped runs on the final layout
-(run top-signoff-4). Flat timing of both levels and the slice budget check fail on that layout.
+The top is not signed off yet. Its whole sign-off run on the final layout (run top-signoff-5)
+passed every check that ended and failed none, but it was stopped before its audits, the router's
+check and the last project checks had ended, so it has no verdict. The slice budget check fails on
+that layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,33 +31,32 @@ The top is not signed off yet. The top's sign-off runs so far are grouped runs o
      - Run
    * - Timing with the slices' views, every mode
      - Pass, setup +5.9 ps at SS and hold +9.3 ps at FF
-     - top-signoff-4
-   * - Lock, design, RTL, bench, coverage, crossings, mutants, levels
+     - top-signoff-5
+   * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants
      - Pass
-     - top-signoff-4
-   * - Equivalence, netlist simulations (24 of 24), power, IR drop
+     - top-signoff-5
+   * - Netlist simulations (24 of 24), power, grid, IR drop (1.62% on VDD, limit 2%)
      - Pass
-     - top-signoff-4
-   * - Size, structure, placement, grid, macros, LVS, electrical, corners, parasitics
+     - top-signoff-5
+   * - Placement, macros, LVS, electrical, corners, parasitics
      - Pass
-     - top-signoff-4
-   * - Goals
-     - 4 of 5 items. The die area is measured by the size check, which ran in another group and
-       passed there.
-     - top-signoff-4
-   * - Routing
-     - No verdict. The router's check was killed by the machine's memory while flat timing ran
-       beside it.
-     - top-signoff-4
+     - top-signoff-5
    * - DRC
-     - No verdict. It was stopped at 165 of its 495 windows.
-     - top-signoff-4
+     - Pass, in the deck's 495 sampled windows
+     - top-signoff-5
    * - Clock, constraint and exception audits
-     - No verdict. Their sessions at SS were stopped before they ended.
-     - top-signoff-4
+     - No verdict. The func and mbist sessions at SS ended after three hours each, and the shift
+       session was still running when the run was stopped.
+     - top-signoff-5
+   * - Routing
+     - No verdict. The router's check had not run by the stop.
+     - top-signoff-5
+   * - Levels, goals, record
+     - Not reached. The level check of the grouped runs passed on the slice's earlier run.
+     - top-signoff-5, top-signoff-4
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-4
+     - top-signoff-5
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
      - top-signoff-4
@@ -338,7 +339,7 @@ Interface budgets
 
 Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
 ``func`` and ``mbist``. Every hold budget is 0 ps. The top meets these budgets in its own timing
-with the slices' views (run top-signoff-4).
+with the slices' views (run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +474,12 @@ between the levels because their drops add, so a slice may drop 1% and the top 2
    * - Slice
      - 1%
      - 0.82%
-     - 104.0 mW (run slice-signoff-6). The drop was reported by run slice-signoff-5 on the same
-       layout, and run slice-signoff-6 passed the same check.
+     - 5.8 mV on 104.0 mW (run slice-signoff-7)
    * - Top
      - 2%
      - 1.62%
      - 895 mW, each slice counted at its own 104 mW, with ideal supplies at 3,312 VDD and 2,730
-       VSS feed points under the pads (run top-signoff-4, grouped runs)
+       VSS feed points under the pads (run top-signoff-5)
 
 The figures leave out any drop in the bumps and above them. The power comes from activity of the
 gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
@@ -616,10 +616,10 @@ found it there and the other 95 macros passing.
      - Measured
    * - Cycles for one run on all 96 macros
      - 20,000
-     - 2,764 in RTL (run slice-signoff-6) and on the routed netlists (run top-signoff-4)
+     - 2,764 in RTL (run slice-signoff-7) and on the routed netlists (run top-signoff-4)
    * - Results checked
      - All 96
-     - All 96 in RTL (run slice-signoff-6) and on the routed netlists, with the planted fault
+     - All 96 in RTL (run slice-signoff-7) and on the routed netlists, with the planted fault
        found (run top-signoff-4)
 
 SRAM macros
@@ -628,7 +628,7 @@ SRAM macros
 The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``. Their views are an
 abstract and a typical-only Liberty view, so the constraints derate their delays by 10% early and
 late and grow their setup and hold times by 10%. The GDS holds them as empty cells, and the sign-off
-DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-6), so you must merge
+DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-7), so you must merge
 the macro layouts and check them at your level.
 
 .. list-table::
@@ -651,12 +651,12 @@ the macro layouts and check them at your level.
 The following figures rest on those views and are therefore estimates:
 
 * The timing of every path into and out of a macro, which the sign-off timer marks as an estimate
-  (run slice-signoff-6), and with it the slice's setup and hold slack on those paths.
+  (run slice-signoff-7), and with it the slice's setup and hold slack on those paths.
 * The setup margin of the macro address, data-in and enable inputs in ``func``, 96.4 ps at its
   worst (write data of slice 5's accumulator buffer) against the specification's 60 ps (run
   flat-timing-6).
-* The power of each macro, and with it the slice's 104.0 mW (run slice-signoff-6), the top's
-  895 mW and both IR drop figures (runs slice-signoff-6 and top-signoff-4).
+* The power of each macro, and with it the slice's 104.0 mW (run slice-signoff-7), the top's
+  895 mW and both IR drop figures (runs slice-signoff-7 and top-signoff-5).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top
@@ -842,8 +842,8 @@ Each slice also has a BIST stage beside it, and slice s takes lane group s of ev
 Slice budget check
 ~~~~~~~~~~~~~~~~~~
 
-The slice is signed off against these budgets (run slice-signoff-6). The top meets timing against
-the slice's own timing views (run top-signoff-4), which give each slice pin the slice's real
+The slice is signed off against these budgets (run slice-signoff-7). The top meets timing against
+the slice's own timing views (run top-signoff-5), which give each slice pin the slice's real
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
@@ -920,7 +920,7 @@ each group over the eight slices and six sessions is below, and a negative margi
 The worst input lines miss by as much in func as in shift (``op_valid`` into ``u_slice6`` arrives
 454.4 ps after the slice's reference register in func), so the top's side of these paths is longer
 than the slice was promised, while the slice's own side is short enough that the paths meet as a
-whole, in the top's timing with the views and flat (runs top-signoff-4 and flat-timing-6). The
+whole, in the top's timing with the views and flat (runs top-signoff-5 and flat-timing-6). The
 outputs miss where the top's capturing registers stand far from the slice pin or behind delay
 cells. Closing the budgets needs the top's flow to time the slice pins against them, and that has
 not been done. Until then the top's timing rests on the slice views, so time the slices inside the

@@ -374,6 +374,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 217.62 x 108.81 um
 
+   * - top-signoff-5
+     - top
+     - whole sign-off run at fe5b0d4, stopped before its end: 25 checks passed, none failed, no verdict
+     - +5.9
+     - 0
+     - +9.3 (fast)
+     - 0
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -419,3 +429,4 @@ Records
    flat-timing-6
    handoff-2
    slice-signoff-7
+   top-signoff-5
