@@ -88,6 +88,16 @@ if {[catch {keep_gated_clocks} clock_gates]} {
   error "flat: $session $clock_gates"
 }
 
+# Read a register clock pin's rising arrival, midway between early and late, or nothing
+proc midway_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) >= 1e6} {
+    return {}
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # Find the top register nearest the mean clock arrival of the top's own registers
 # The constraints count each port budget from the register nearest the mean clock arrival. Flat,
 # the slices' registers join that mean and move it later than the top's sign-off and its hand-off
@@ -108,12 +118,10 @@ proc top_reference {clock} {
     if {[string match u_slice*/* $name] || [string match fakeram7_* $cell] || [string match ICG* $cell]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) >= 1e6} {
+    set time [midway_arrival $pin]
+    if {$time eq ""} {
       continue
     }
-    set time [expr {($early + $late) / 2}]
     set sum [expr {$sum + $time}]
     lappend ranked [list $time $name $pin]
   }
@@ -140,10 +148,8 @@ proc top_budget {arguments} {
   set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
   set given [lindex $arguments $at+1]
   if {![info exists ::top_reference($clock)]} {
-    set early [get_property $given arrival_min_rise]
-    set late  [get_property $given arrival_max_rise]
     figure budget_${clock}_all_registers_pin [get_full_name $given]
-    figure budget_${clock}_all_registers_ps [format %.2f [expr {($early + $late) / 2}]]
+    figure budget_${clock}_all_registers_ps [format %.2f [midway_arrival $given]]
   }
   lset arguments $at+1 [top_reference $clock]
   return $arguments
