@@ -1,13 +1,12 @@
 Operand staging unit specification
 ==================================
 
-The operand staging unit (``opstage``) is the block between shared memory and the tensor core array of
-one streaming multiprocessor, so the die carries 144 of them. It stages MXFP8 and MXFP4 operand tiles
+The operand staging unit (``opstage``) sits between shared memory and the tensor core array of one
+streaming multiprocessor, and the die carries 144 of them. It stages MXFP8 and MXFP4 operand tiles
 from the west for the tensor array in the east, transposing B tiles on the way, and brings FP32
-accumulator tiles back, rescaled and requantized to MXFP8. What is seen at its ports and registers is
-given in the interface page (Operand staging unit interface). This page gives how the unit is built,
-floorplanned and clocked, and derives its main sizes and margins. The kit is ASAP7, and every figure is
-for the slow corner (SS, 0.63 V, 100 C) unless it says otherwise.
+accumulator tiles back, rescaled and requantized to MXFP8. The unit is built in ASAP7, and every
+figure is for the slow corner (SS, 0.63 V, 100 C) unless another corner is named. Its ports and
+registers are defined in Operand staging unit interface.
 
 The staging scheme keeps each operand tile in on-chip memory once and reads it out once in the order
 that the multiplier array consumes it, which is the operand-reuse pattern for blocked N x N matrix
@@ -19,9 +18,10 @@ Structure
 
 The unit is eight identical hardened slices (``opstage_slice``, instances ``u_slice0`` to ``u_slice7``
 from north to south) under a top level. Lane group s of every operand and accumulator beat belongs to
-slice s, so elements never cross between slices. The B transpose is split in two: shared memory sends
-B tiles in the interleaved order of the interface page, so that slice s receives B-transposed columns
-16s to 16s+15, and each slice transposes its own 16-column stripe.
+slice s, and no element crosses from one slice to another. The B transpose is split in two. Shared
+memory sends B tiles in the interleaved order given in Operand staging unit interface, section Operand
+beats, which brings B-transposed columns 16s to 16s+15 to slice s. Each slice then transposes its
+16-column stripe.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +67,8 @@ words 32 to 95). The column scale bank holds the B block scales (words 0 to 31) 
 before it is written.
 
 An accumulator strip is 32 rows of the slice's 16 columns, which is 64 beats of eight FP32 values, so
-one 64 x 256 buffer holds exactly one strip. The strip's shared scales are known only after its last
-beat, so one buffer fills while the other is read out.
+one 64 x 256 buffer holds exactly one strip. Because the strip's shared scales are known only after
+its last beat, one buffer fills while the other is read out.
 
 Operand pipeline
 ~~~~~~~~~~~~~~~~
@@ -112,15 +112,16 @@ Latency
      - 12 at most
      - 14 at most
 
-The measured figure is ``FIGURE operand_latency`` of the bench, listed in the README.
+The bench reports the measured latency as ``FIGURE operand_latency``, and Operand staging unit,
+section Targets, lists it.
 
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
 An accumulator beat is registered at the slice input, waits in a few pipeline stages while its Ra and
 Rb exponents are read from the scale banks, is rescaled by eight exponent adders and written to the
-strip's buffer. The running maximum exponent of each of the 16 columns is kept beside the buffer. After
-the strip's last write, the readout starts in the next cycle: a word of eight values is read each cycle,
+strip's buffer. The running maximum exponent of each of the 16 columns is kept beside the buffer. The
+readout starts in the cycle after the strip's last write. In each cycle a word of eight values is read,
 converted by eight requantizers against the column scales and sent west.
 
 Handshakes at the pins and the slices
@@ -176,16 +177,16 @@ Ingress queues
 Each part sets its ingress ready from a count of places: the entries in its queue, one for the ready
 of the last cycle and one for the ready of this cycle, less the entry that leaves at this edge. Ready
 is high in the next cycle when the places are fewer than the queue's depth. A beat is counted for
-every cycle of ready, whether valid was high or not, so the beat in the pin register and the beat
-taken in this cycle always find an entry, also while a hold keeps the queue's head (Design review,
+every cycle of ready, whether valid was high or not. The beat in the pin register and the beat taken
+in this cycle then always find an entry, even while a hold keeps the queue's head (Design review,
 row R2-1).
 
 An operand beat is written at e+1 and its scale word reaches the part at e+2, so at full rate the
 queue holds two entries at each edge. The places are then 2 + 1 + 1 - 1 = 3, and full rate needs four
 entries. An accumulator beat is written at e+1 and can leave at e+2, so the queue holds one entry at
 each edge and the places are 1 + 1 + 1 - 1 = 2. Full rate needs three entries. With two, the queue
-would pass only two beats in three, 384 cycles an accumulator tile. The bench at commit ef941f5
-measures 128 cycles a tile and 256 an accumulator tile.
+would pass only two beats in three, which is 384 cycles an accumulator tile. The bench at commit
+ef941f5 measures 128 cycles a tile and 256 an accumulator tile.
 
 .. list-table::
    :header-rows: 1
@@ -204,27 +205,27 @@ measures 128 cycles a tile and 256 an accumulator tile.
      - 7, hold at 2
      - One entry taken under a low hold and six beats after it
 
-On the ingress side the slice computes ``op_hold_a`` and ``op_hold_b`` one cycle ahead. Inside a tile
-they stay low. At a tile boundary the one for an operand rises while its next slot or set is in use, and
-the west part keeps the tile's first beat until it falls. ``acc_hold`` rises only at a strip boundary
-while the next buffer is still being read out.
+On the ingress side the slice computes ``op_hold_a`` and ``op_hold_b`` one cycle ahead. Both stay low
+inside a tile. At a tile boundary the hold of an operand rises while its next slot or set is in use, and
+the west part keeps the tile's first beat until the hold falls. ``acc_hold`` rises only at a strip
+boundary while the next buffer is still being read out.
 
 Egress buffers
 ~~~~~~~~~~~~~~
 
 ``el_permit`` and ``acc_permit`` enable the parts' output pin registers at the edge after they sample
 ready, so a beat is presented in cycle t only if ready was high in cycle t-2. This is the ready
-latency of two that the interface page gives (Operand staging unit interface, section Handshakes).
-Every beat presented is taken, so the output pin register is no place of the buffer.
+latency of two given in Operand staging unit interface, section Handshakes. Because every beat
+presented is taken, the output pin register does not count as a place of the buffer.
 
 Each buffer stops its slice with ``el_hold`` (east) or ``q_hold`` (west). Hold is set at an edge and
 the slice registers it at the next, and a slice presents at most four more beats after its hold input
 rises. A hold left low at edge e therefore still lets the slice present six beats: one in the cycle
 after e, one in the first cycle of a hold set at e+1, and the four after that. Hold rises once two
-places are taken, counting the queue and the incoming beat and no beat as leaving, so a low hold
-means at most one entry taken. With ready low at the pins, that entry and the six beats need seven
-entries. The level of two lets one beat wait in a buffer without raising hold. The hold rule reads
-neither a pin nor a permit register.
+places are taken, counting the queue and the incoming beat but no leaving beat. A low hold therefore
+means that at most one entry is taken. With ready low at the pins, that entry and the six beats need
+seven entries. The level of two lets one beat wait in a buffer without raising hold. The hold rule
+reads neither a pin nor a permit register.
 
 Pin-to-part budget
 ~~~~~~~~~~~~~~~~~~
@@ -232,10 +233,10 @@ Pin-to-part budget
 The net of each pin register runs from the middle of its edge up to 450 um north or south, on M6 and
 M7 along the station strip and over the slices, to the clock gates and queue writes of the farthest
 part, and it has one cycle. The estimate below leaves about 520 ps for the repeated wire and the
-fan-out. The last column is the worst pin register path of the routed top (run top-signoff-5,
-``el_permit`` to the element output clock gate of slice 0, functional mode at SS), whose cell and wire delays carry the
-derates. The part's clock gate is clocked 198.4 ps ahead of the pin register, so the gate costs far
-more than estimated, and the shorter wire than estimated makes up for it.
+fan-out. The last column is the worst pin register path of the routed top, from ``el_permit`` to the
+element output clock gate of slice 0 in functional mode at SS (run top-signoff-5). Its cell and wire
+delays carry the derates. The part's clock gate is clocked well ahead of the pin register, so the
+gate costs far more than estimated, and a wire shorter than estimated makes up for it.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +267,8 @@ more than estimated, and the shorter wire than estimated makes up for it.
      - 0
      - +24.0
 
-The worst path of each handshake and control pin register on the same layout, in func at SS (run
-top-signoff-5):
+The worst path of each handshake and control pin register on the same layout, in func at SS, is
+listed below (run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +324,16 @@ The clock enters at the middle of the west edge, among the handshake pins, while
 ``scan_mode`` stay at the middle of the north edge beside the scan pins. Each slice has its clock pin at
 the middle of its north edge. The top's tree balances the station registers against the slices' port
 registers, using the clock latency in the slice views, and keeps each interface's port registers within
-30 ps of their mean arrival, which ``make port-skew`` checks on the routed top. The entry is derived under
-Clock entry and hold below.
+30 ps of their mean arrival. ``make port-skew`` checks this on the routed top. The choice of entry is
+derived in Clock entry and hold below.
 
 Inside a slice the banks are clocked about 100 ps ahead of their input registers. A macro input needs
 50 ps of hold (55 ps with the derate, 63 ps with the hold uncertainty), which a register and a collar
 multiplexer alone do not give at the fast corner. The early bank clock adds the hold margin without
 buffers, and the read path gains the same amount. The address, data-in and enable paths into every
-macro then keep at least 60 ps of setup margin in ``func``: a register's clock-to-output (about 50 ps),
-the collar multiplexer (about 25 ps), up to 60 ps of wire, the 55 ps setup time and 25 ps of uncertainty
-leave about 525 ps of the 740.7 ps period, and 425 ps after the 100 ps offset.
+macro then keep at least 60 ps of setup margin in ``func``. A register's clock-to-output (about 50 ps),
+the collar multiplexer (about 25 ps), up to 60 ps of wire, the 55 ps setup time and 25 ps of
+uncertainty leave about 525 ps of the 740.7 ps period, and the 100 ps offset leaves 425 ps of that.
 
 All flops use synchronous reset or none, because the kit's scan flops have no asynchronous reset. Each
 reset pin passes through a two-stage synchronizer into its own domain and then a pipelined tree. The
@@ -391,9 +392,9 @@ register's clock-to-output (about 40 ps at FF). Every hold need therefore falls 
 The fast corner sets the padding, because a delay cell is about 2.1 times faster there while the tree is
 only 1.6 times shorter. A path takes about (h + 10 ps - its own delay) / d cells, where d is 12 to 25 ps
 for an HB1xp67 and 46 ps for an HB4xp67 at FF. The west entry shortens L by 14% at SS and 18% at FF,
-and the unshared part of a hop at least as much, so it is taken. In run clock-entry-study the mean need
-of the data inputs at FF fell from 64 to 55 ps (``op_in``) and from 56 to 53 ps (``acc_in``), and the
-hold cells of the final netlist fell from 34,481 to 24,558:
+and the unshared part of a hop at least as much, so the west entry is used. In run clock-entry-study
+the mean need of the data inputs at FF fell from 64 to 55 ps (``op_in``) and from 56 to 53 ps
+(``acc_in``), and the hold cells of the final netlist fell as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +453,8 @@ The slice outline is derived from the synthesized cell area at 62% utilization a
 ratio. The twelve macros cover 6,724 um2 (ten of 16.72 x 21.6 um and two of 33.25 x 46.8 um). The
 first synthesis gave 6,946 um2 of cells, and the swap to scan flops adds 967 um2, so the slice needs
 (6,946 + 967 + 6,724) / 0.62 = 23,608 um2. At 2:1 in whole rows of 0.27 um that is 217.62 x
-108.81 um (61.8% utilization). This outline is fixed at RTL freeze (see below).
+108.81 um (61.8% utilization). The outline is fixed with the RTL (see RTL freeze).
+
 Macros stand in columns of at most four, and every pin edge faces a channel of logic that uses it.
 The columns keep the plan's order, and the three logic columns share the width left by the macros
 in the plan's proportions (57.7, 26.5 and 41.5 um).
@@ -483,14 +485,15 @@ in the plan's proportions (57.7, 26.5 and 41.5 um).
 The top is 16 + 217.62 + 16 = 249.64 um wide and 30 + 8 x 108.81 + 8 x 10 = 980.64 um tall, 3.93
 times as tall as wide. A 30 um band on the north edge holds the register port with its own
 synchronizers, the BIST controller, the clock entry and the scan pins. Below it the slices stand in
-one column with 10 um channels between them, and the core reset synchronizer stands in the channel
-at the middle of the height. The west and east stations each fill a 16 um strip, wide enough for
-tap cells in every row. The channels are 10 um, inside the 12 um that the plan allows. The pins that
-reach every slice sit at the middle of their edges, each with its register beside it: the valid and
-ready pins, the other control bits and ``op_in_scale``, which the scale broadcast takes north and
-south from there. The registers' nets are routed on M6 and M7 to the parts of all eight slices
-within one cycle (see the pin-to-part budget above). Each slice's share of a data bus stands level
-with that slice, in the order of the slice pins it serves.
+one column with 10 um channels between them, inside the 12 um that the plan allows, and the core
+reset synchronizer stands in the channel at the middle of the height. The west and east stations
+each fill a 16 um strip, wide enough for tap cells in every row.
+
+The pins that reach every slice sit at the middle of their edges, each with its register beside it.
+These are the valid and ready pins, the other control bits and ``op_in_scale``, which the scale
+broadcast takes north and south from there. The registers' nets reach the parts of all eight slices
+within one cycle (see Pin-to-part budget). Each slice's share of a data bus stands level with that
+slice, in the order of the slice pins it serves.
 
 Slices route on M1 to M6 and bring their power up as M6 straps. The top routes signals on M1 to M7,
 with M7 running north and south over the slices, and carries power on M7 to M9.
@@ -500,8 +503,8 @@ Relays across the height
 
 The core reset, the BIST wires and the station flags cross the height of the top in hops of about
 two slices (about 240 um at the slice pitch of 118.81 um), each ending in a relay register. The
-synchronizer and the relays stand at the middle of the width in the channels below, where they are
-fixed for global placement.
+synchronizer and the relays stand at the middle of the width in the channels listed below, and they
+are fixed there for global placement.
 
 .. list-table::
    :header-rows: 1
@@ -533,20 +536,21 @@ The reset tree keeps the depth of the first revision. The synchronizer's two sta
 north relay for the north band, a half relay for each half), a leaf register in the north band or
 beside each slice, and the last register in each part, slice or north band block make five edges
 from the pin to the reset of every core register. The ports' ready and valid registers clear at the
-sixth edge, which is the interface's bound of 6 cycles from ``rst_n`` falling to closed ports.
+sixth edge, which is the bound of 6 cycles from ``rst_n`` falling to closed ports that Operand
+staging unit interface, section Resets, sets.
 
 The BIST controller stays in the north band. Its word (block, macro select and the eight starts)
-goes out through the north relay, the middle relay, the half relay and the stage beside the slice,
-four stages. Each slice's busy, refused, done, fail flag and first failing address come back through
-the same four. Each half relay also combines the idle and error flags of its four slices' station
-parts, and the middle relay joins the two halves into the unit's idle flag and the flag that sets
-``ref_error``.
+goes out through four stages, which are the north relay, the middle relay, the half relay and the
+stage beside the slice. Each slice's busy, refused, done, fail flag and first failing address come
+back through the same four. Each half relay also combines the idle and error flags of its four
+slices' station parts, and the middle relay joins the two halves into the unit's idle flag and the
+flag that sets ``ref_error``.
 
 The relays set two counts of the BIST controller:
 
-* Settle, 14 cycles for each macro selected while the results are collected: six cycles, and eight
-  more for the four stages of the select going out and the four of the result coming back.
-* Drain, 16 cycles from closing the ports to the decision to start. Ready falls five edges after the
+* Settle is 14 cycles for each macro selected while the results are collected. It is six cycles,
+  and eight more for the four stages of the select going out and the four of the result coming back.
+* Drain is 16 cycles from closing the ports to the decision to start. Ready falls five edges after the
   controller closes the ports (four relay stages and the part's ready register). A beat taken at
   that edge waits one edge in the pin registers and takes five more to reach the slices. The idle
   flags take four edges to come back (the part's flag, the half relay, the middle relay and the
@@ -556,27 +560,28 @@ Power
 -----
 
 Power is fed from a bump array on M9. The static IR drop limit of 3% of the supply is shared between
-the levels, because their drops add: 1% inside a slice and 2% at the top. For IR analysis each
+the levels because their drops add, so a slice may drop 1% and the top 2%. For IR analysis each
 64 x 256 macro is taken at 3 mW and each 128 x 64 macro at 1.5 mW (estimates).
 
 The bumps stand 43.2 um apart for each net in both directions, in columns of VDD and VSS bumps that
 alternate 21.6 um apart across the width, each a 16 um pad centred over a VDD/VSS strap pair of the
 top's grid. The top's M8 and M9 straps, which carry no signals, are 1.7 um wide and 1.0 um apart,
-a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch; the M7 straps are 0.544 um wide, a pair
-every 8.64 um, and join the slices' M6 supply straps. The slices draw about 0.83 W of the top's
-0.88 W at the activity of the gate-level runs, which is 3.6 W/mm2, and sparser M8 and M9 straps
-(1.6 um every 21.6 um) dropped 3.89% on VDD and 4.23% on VSS at the top.
+a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch. The M7 straps are 0.544 um wide, a pair
+every 8.64 um, and join the slices' M6 supply straps.
+
+In run top-signoff-2 the slices drew about 0.83 W of the top's 0.88 W at the activity of the
+gate-level runs, which is 3.6 W/mm2. The sparser M8 and M9 straps of that run (1.6 um every
+21.6 um) dropped 3.89% on VDD and 4.23% on VSS at the top.
 
 Scan and BIST
 -------------
 
 Every flop is a scan flop, on chains of at most 300 flops that are stitched by location inside each
-slice and at the top. A slice holds about 13,200 flops (the plan estimated 7,400), so it needs at
-least 45 chains and has 52. The top holds 32,705 flops (synthesis at commit ef941f5), most of them in
-the station parts' pin registers, queues and egress buffers (see the handshake section), so it needs
-at least 110 chains and has 116, about 282 flops a chain. The north edge therefore carries
-116 + 8 x 52 = 532 scan inputs and as many outputs. Register-port flops form their own chains on
-``reg_clk``, and no chain ends on a synchronizer's first stage.
+slice and at the top. A slice holds about 13,200 flops, so it needs at least 45 chains and has 52.
+The top's 32,705 flops (see Size) need at least 110 chains, and the top has 116, about 282 flops a
+chain. The north edge therefore carries 116 + 8 x 52 = 532 scan inputs and as many outputs.
+Register-port flops form their own chains on ``reg_clk``, and no chain ends on a synchronizer's first
+stage.
 
 The March C- run takes ten operations on each of 128 addresses, 1,280 cycles a background, so two
 backgrounds and the collection of 96 results stay well inside the 20,000-cycle target. The bench at
@@ -605,30 +610,30 @@ Size
      - 62,484
      - 32,705
 
-The slice's extra flops are in the accumulator path, which holds about 4,000 (rows wait seven
-stages for their first Ra word, and a 12-entry output queue takes the reads that were committed
-before ``q_hold`` was seen), and in the transposer's pipeline registers. The top's are in the
-station parts' pin registers, queues and egress buffers, which the handshake section above
-derives. The top's figures are those of the restaged RTL (commit ef941f5), which added 7,287
-flops to the 25,418 of the first synthesis. Both levels stay inside the size limit, 1.5 times the cell count each level's limits set (96,000
-cells a slice and 90,000 at the top).
+The slice's extra flops are in the accumulator path and in the transposer's pipeline registers.
+The accumulator path holds about 4,000, because rows wait seven stages for their first Ra word and a
+12-entry output queue takes the reads that were committed before ``q_hold`` was seen. The top's
+extra flops are in the station parts' pin registers, queues and egress buffers, which Handshakes at
+the pins and the slices derives. The top's figures are those of the restaged RTL (commit ef941f5),
+which added 7,287 flops to the 25,418 of the first synthesis. Both levels stay inside the size
+limit, which is 1.5 times the cell count that each level's limits set (96,000 cells a slice and
+90,000 at the top).
 
 The element lane count per slice (``LANES``) is 16, the top of its range and the only value that
 meets the 128-cycle tile time. The slice lies above its planned cells at 16, so fewer lanes would
 come nearer to the plan, but 8 lanes would halve the throughput. The RTL is written for 16 lanes
-only, and no build at 8 lanes was made. The planned size is corrected to the measured one instead:
-the synthesized counts in the table are the size of each level from here on.
+only, and no build at 8 lanes was made. The planned size is corrected to the measured one instead,
+and the synthesized counts in the table are the size of each level from here on.
 
 RTL freeze
 ----------
 
 The RTL is frozen as of commit 1d46e2f, after the first full layout pass of both levels (clock
-trees, routing, GDS and a whole sign-off run of each level) called for no RTL change. The
-outlines above are fixed with it: the slice at 217.62 x 108.81 um from the measured cell area at
-62%, and the top at 249.64 x 980.64 um from the slice, with 10 um channels. From here an RTL
-change needs a reason from a report, a review or a failing test, named in its commit.
+trees, routing, GDS and a whole sign-off run of each level) called for no RTL change. The two
+outlines derived in Floorplan are fixed with it. From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 The one change since is the restaging of the top's handshakes (commit ef941f5), for the setup
-misses of the top's whole run top-signoff-3 and the review's rows R2-1 to R2-3. It changes only
-the top's modules, so the slice's netlist and layout stay as they were, and both outlines are
+misses of the top's whole run top-signoff-3 and for Design review, rows R2-1 to R2-3. It changes
+only the top's modules, so the slice's netlist and layout stay as they were, and both outlines are
 kept.
