@@ -4,8 +4,9 @@ Operand staging unit interface
 The operand staging unit (``opstage``) sits between shared memory on its west side and the
 tensor core array on its east side. It takes MXFP8 and MXFP4 operand tiles from the west, transposes
 B tiles, and sends element beats with their scales east. It takes FP32 accumulator tiles from the
-east, rescales them by the operand scales, requantizes them to MXFP8 and sends them west. This page
-gives what is seen at the ports and registers. You can verify the unit from it alone.
+east, rescales them by the operand scales, requantizes them to MXFP8 and sends them west. Everything
+that can be seen at its ports and registers is defined below, and you can verify the unit from this
+page alone.
 
 Every interface but the register port runs on ``clk``. All sizes are in bits unless a unit is given.
 
@@ -143,14 +144,14 @@ Ports
    * - ``scan_in`` / ``scan_out``
      - in / out
      - 532
-     - Scan chains. Chains 0 to 115 belong to the top level, chain 116 + 52s + i is chain i of slice s
+     - Scan chains. Chains 0 to 115 belong to the top level. Chain 116 + 52s + i is chain i of slice s
 
 Handshakes
 ----------
 
 On ``op_in`` and ``acc_in`` a beat is transferred at a rising edge of ``clk`` at which valid and
 ready are both high. The sender keeps valid, the data and the side fields unchanged until the beat is
-transferred, and may leave gaps (valid low) anywhere, inside a tile too. The unit can lower ready in
+transferred, and may leave gaps (valid low) anywhere, even inside a tile. The unit can lower ready in
 any cycle, with or without a transfer.
 
 ``el_out`` and ``acc_out`` have a ready latency of two cycles. ``el_out_valid`` can be high in cycle
@@ -409,9 +410,9 @@ The macro index m within a slice is:
 Memory BIST
 -----------
 
-Writing 1 to CTRL bit 0 starts a BIST run if the unit is idle: no reference set in use, no tile or
-strip in any slice and nothing in flight at the ports. Otherwise the command is refused, bist_refused
-is set and traffic goes on. A command while a run is in progress is ignored.
+Writing 1 to CTRL bit 0 starts a BIST run if the unit is idle, which means that no reference set is
+in use, no slice holds a tile or strip and nothing is in flight at the ports. Otherwise the command is
+refused, bist_refused is set and traffic goes on. A command while a run is in progress is ignored.
 
 A run tests all 96 macros in parallel with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0), first on a solid background and then on a checkerboard, in which bit i of word a is written as
@@ -451,6 +452,6 @@ cycle after a reset ends is taken once the logic is ready, and is never lost.
 Scan
 ----
 
-In shift mode ``clk`` and ``reg_clk`` both run at 100 MHz. ``scan_mode`` holds every clock gate open,
+In shift mode ``clk`` and ``reg_clk`` both run at 100 MHz, ``scan_mode`` holds every clock gate open
 and ``scan_en`` selects shift. Every flop is on one of the 532 chains, none longer than 300 flops.
 Register-port flops on ``reg_clk`` are on chains of their own.
