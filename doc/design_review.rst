@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete
-cases through it. Each row below is a fault shown with a failing case, the fix that the specification
-now carries, and the test or run that covers it. Rows 16 and 17 came from a second reading of the plan.
-Rows R2-1 to R2-3 were found in the top's second revision, which puts a register beside every
-handshake and control pin, and their fixes are in commit ef941f5.
-Bench runs are named by their plusargs (``+test=NAME``), and layout runs by their record in runs/.
+The rows below are the faults found in the unit's plan before design work began, when the plan was
+read against the requirements and concrete cases were worked through it. Each row gives the failing
+case, the fix that Operand staging unit specification now carries and the test or run that covers
+it. Rows 16 and 17 came from a second reading of the plan. Rows R2-1 to R2-3 were found in the top's
+second revision, which puts a register beside every handshake and control pin, and their fixes are
+in commit ef941f5.
+
+A bench run is named by its plusarg (``+test=NAME``), and a layout run by the name of its run record.
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +25,27 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
        refused beat left the pins and the tile arrived a row short. ``acc_out_ready`` failed the same way.
      - The ready pin drives each station part's clock gate directly. Registered copies stop the
        slices, and a buffer sized from the loop latency holds the beats in flight. The second
-       revision replaces this fix with a ready latency of two: each ready pin is sampled by a
-       register beside it, every beat presented is taken, and the receiver keeps two places
-       (egress buffers of seven entries, hold at two).
+       revision replaces this fix with a ready latency of two. Each ready pin is sampled by a
+       register beside it, every beat presented is taken, and the receiver keeps two places. The
+       egress buffers have seven entries, with hold at two.
      - ``+test=backpressure`` (random and long stalls on both output ports, every beat checked).
-       Slow-corner slack of the ready paths in the first placed top. Routed top (top-signoff-3):
-       the ready pins' paths to the station parts miss setup at the slow corner (``acc_out_ready``
-       -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open. At commit ef941f5
-       ``+test=backpressure`` fails until the bench's receivers follow the ready latency of two.
+       Slow-corner slack of the ready paths in the first placed top. In the routed top
+       (top-signoff-3) the ready pins' paths to the station parts miss setup at the slow corner
+       (``acc_out_ready`` -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open. At
+       commit ef941f5 ``+test=backpressure`` fails until the bench's receivers follow the ready
+       latency of two.
    * - 2
      - high
-     - A, A, B, B with a long tensor-array latency: tile i+2 rewrote Ra while the accumulator tile of
-       pair i was still being rescaled. An accumulator tile that came first after reset read unwritten
-       words.
+     - With A, A, B, B and a long tensor-array latency, tile i+2 rewrote Ra while the accumulator tile
+       of pair i was still being rescaled. An accumulator tile that came first after reset read
+       unwritten words.
      - Four Ra and four Rb sets taken in turn, named by ``el_out_ref`` and freed by the accumulator
        tile. Unwritten sets read as 127 and set ``ref_error``.
      - ``+test=refsets``
    * - 3
      - high
-     - Three A tiles in a row: egress of tile n started late enough that its last reads met the first
-       writes of tile n+2 on the same single-port banks.
+     - With three A tiles in a row, egress of tile n started late enough that its last reads met the
+       first writes of tile n+2 on the same single-port banks.
      - Egress starts the cycle after the last bank write, and a slot takes a new tile only after its
        previous tile has been read out.
      - ``+test=aaaa`` and ``FIGURE operand_latency`` from ``+test=latency``
@@ -74,7 +77,7 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - medium
      - BIST started while a complete A tile waited for ``el_out_ready``, and the tile left east as the
        march background.
-     - BIST starts only on an idle unit. Every port is not ready during the run, and all state is empty
+     - BIST starts only on an idle unit. Every port is closed during the run, and all state is empty
        afterwards.
      - ``+test=bist``
    * - 9
@@ -119,7 +122,7 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
      - low
      - The plan's counts of stages, top flops and top chains disagreed.
      - Counts corrected.
-     - First synthesis counts at both levels in runs/, and the chain-length check
+     - First synthesis counts at both levels (run first-synthesis), and the chain-length check
    * - 16
      - high
      - A sum over several K tiles (K = 640: five A and five B tiles) returns its accumulators only after
@@ -154,8 +157,8 @@ Bench runs are named by their plusargs (``+test=NAME``), and layout runs by thei
        registers -37.3 ps, ``reset_middle`` -75.0 ps in top-signoff-3), and four hops would break
        the reset bound.
      - The core reset synchronizer and the BIST middle relay stand at the middle of the height,
-       with a north relay and one relay a half, so every hop is about two slices and the reset tree
-       keeps its depth. The BIST settle and drain counts are recounted (14 and 16 cycles).
+       with a north relay and one relay for each half, so every hop is about two slices and the reset
+       tree keeps its depth. The BIST settle and drain counts are recounted (14 and 16 cycles).
      - To be run: slow-corner setup of every reset and BIST stage in the routed top of the second
        revision, and the reset runs that check the cycle bound on it (``xcheck`` for the 6 cycles
        to closed ports, ``+test=resets`` for no beat lost across ``rst_n``). The bench at commit
