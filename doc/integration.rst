@@ -4,12 +4,11 @@ Integration notes
 The operand staging unit (``opstage``) is delivered as one hard macro for each streaming
 multiprocessor. It is built in ASAP7 for a 1.35 GHz core clock from eight hardened slices
 (``opstage_slice``, instances ``u_slice0`` to ``u_slice7`` from north to south) under a top level,
-and its GDS holds the slices already merged. The top outline is 249.64 x 980.64 um and each slice
-is 217.62 x 108.81 um. Shared memory connects on the west edge, the tensor core array on the east
-edge, and the register port, the resets and the scan pins on the north edge. The ports, handshakes
-and registers are defined in Operand staging unit interface, and the construction in Operand
-staging unit specification. This page gives what you need to place the unit, to close timing
-around it and to test it.
+and its GDS holds the slices already merged. The top outline is 249.64 x 980.64 um. Shared memory
+connects on the west edge, the tensor core array on the east edge, and the register port, the
+resets and the scan pins on the north edge. The ports, handshakes and registers are defined in
+Operand staging unit interface, and the construction is described in Operand staging unit
+specification.
 
 Sign-off status
 ---------------
@@ -140,14 +139,13 @@ handoff-2).
 Placement and pins
 ------------------
 
-The outline is 3.93 times as tall as it is wide. The slices stand in one column between a west
-and an east station strip of 16 um each, with 10 um channels between them and a 30 um band along
-the north edge that holds the register port, the BIST controller and the scan pins. Each data bus
-is split into eight equal lane groups, and lane group s (bits [w(s+1)-1:ws] of a bus of 8w bits)
-stands level with slice s, counted from the north, in the order of that slice's own pins. The
-tensor array should therefore abut the east edge with its own lane groups in the same
-north-to-south order. The pins that reach every slice stand at the middle of their edge, each
-sampled by a register beside it.
+The slices stand in one column between a west and an east station strip, below a band along the
+north edge that holds the register port, the BIST controller and the scan pins. The sizes of the
+strips, the channels and the band are derived in Operand staging unit specification, section
+Floorplan. Each data bus is split into eight equal lane groups, and lane group s (bits
+[w(s+1)-1:ws] of a bus of 8w bits) stands level with slice s, counted from the north, in the order
+of that slice's own pins. Place the tensor array against the east edge with its own lane groups in
+the same north-to-south order.
 
 .. list-table::
    :header-rows: 1
@@ -279,16 +277,16 @@ The west edge carries 1,672 pins, the east edge 3,344 and the north edge 1,144. 
 pins alternate between M4 and M6, and north pins are on M5 and M7.
 
 The unit routes signals on M1 to M7. The slices use M1 to M6, and the top crosses them on M7,
-which also carries the top's M7 supply straps. M8 and M9 hold only the top's power grid, so the
-SM level can cross the unit on M8 and above with power only.
+which also carries the top's M7 supply straps. M8 and M9 hold only the top's power grid (see
+Power), so the SM level can cross the unit on M8 and above with power only.
 
 Clocks and modes
 ----------------
 
 Drive ``clk`` at 1.35 GHz (740.7 ps) and ``reg_clk`` at up to 200 MHz (5 ns), with no phase
-relation between them. Every interface but the register port runs on ``clk``. The constraints
-take 25 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, 5% early and late
-derates on cells and nets, and 10% on the SRAM macros.
+relation between them. The constraints apply the uncertainties and the cell and net derates of
+Operand staging unit specification, section Clocks and resets, to both clocks, and the macro
+derates given in SRAM macros below.
 
 Two pins select the mode, and they must stay constant within a mode, because every constraint
 set holds them with case analysis and none times them.
@@ -322,24 +320,19 @@ set holds them with case analysis and none times them.
      - 10 ns
      - Scan shift, every clock gate held open
 
-The clock pin is at the middle of the west edge, among the handshake pins. From there the farthest
-slice clock pin is 584 um away, against 863 um from the middle of the north edge, so the clock
-tree and the hold padding that its derated length calls for are shorter (Operand staging unit
-specification, section Clock entry and hold, and run clock-entry-study). The top's tree
-balances its station registers against the slices' port registers, using the clock latency of the
-slice views. Each slice has its clock pin at the middle of its north edge.
-
-The interface budgets below count from the clock arrival at a reference register, the top
-register nearest the mean clock arrival over the top's own registers. That mean is 585.6 ps at SS
-on the final layout (run flat-timing-5). The hand-off SDC names that register's clock pin as the
-reference of every budget.
+The clock pin stands among the handshake pins at the middle of the west edge (see Placement and
+pins). This entry is nearer to the farthest slice clock pin than the middle of the north edge, and
+it shortens the clock tree and the hold padding that its derated length calls for (Operand staging
+unit specification, section Clock entry and hold, and run clock-entry-study).
 
 Interface budgets
 -----------------
 
 Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
-``func`` and ``mbist``. Every hold budget is 0 ps. The top meets these budgets in its own timing
-with the slices' views (run top-signoff-5).
+``func`` and ``mbist``. It counts from the clock arrival at a reference register, the top register
+nearest the mean clock arrival over the top's own registers. That mean is 585.6 ps at SS on the
+final layout (run flat-timing-5). Every hold budget is 0 ps. The top meets these budgets in its own
+timing with the slices' views (run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -377,30 +370,26 @@ directions and have no hold check. Keep the outside part of each path within its
 Handshakes
 ----------
 
-Every handshake and control pin is sampled by one register beside it, at the middle of its edge,
-and only that register's net runs north and south to the station parts. Each data bit is
-captured by a register in the station part level with it. No pin reaches a clock gate or a ready
-rule inside the unit.
+Each handshake and control pin drives one register beside it, at the middle of its edge, and each
+data pin drives a register in the station part level with it. No pin reaches a clock gate or a
+ready rule inside the unit (Operand staging unit specification, section Handshakes at the pins and
+the slices).
 
-On ``op_in`` and ``acc_in`` a beat is transferred at a rising edge of ``clk`` at which valid and
-ready are both high. The sender must keep valid, the data and the side fields unchanged until the
-beat is transferred. The unit can lower ready in any cycle.
-
-``el_out_ready`` and ``acc_out_ready`` have a ready latency of two cycles, and every beat that the
-unit presents is taken (the cycle table is in Operand staging unit interface, section Handshakes).
-A receiver that lowers ready in cycle t can still receive beats in cycles t and t+1, so it must
-keep two places free whenever it lowers ready. This replaces the same-cycle rule of the unit's
-first revision, in which a beat refused by ready low stayed on the pins. A receiver built for that
-rule loses up to two beats each time it lowers ready. The tensor array on ``el_out`` and the
-register file path on ``acc_out`` must both receive under the new rule.
+The transfer rules of all four handshakes are given in Operand staging unit interface, section
+Handshakes, with a cycle table for the outputs. Note that ``el_out_ready`` and ``acc_out_ready``
+have a ready latency of two cycles, and that every beat the unit presents is taken. This replaces
+the same-cycle rule of the unit's first revision, in which a beat refused by ready low stayed on
+the pins. A receiver built for that rule loses up to two beats each time it lowers ready. The
+tensor array on ``el_out`` and the register file path on ``acc_out`` must both receive under the
+new rule.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and
-asynchronous at the pin, and each passes through a two-stage synchronizer into its own clock
-domain, so you can release them at any time. Hold ``rst_n`` low for at least 16 ``clk`` cycles
-and ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles, with the clocks running.
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Each passes through a two-stage
+synchronizer into its own clock domain, so you can release them at any time. Their minimum pulse
+widths and their effects are given in Operand staging unit interface, section Resets, and the table
+below gives the bounds as measured.
 
 .. list-table::
    :header-rows: 1
@@ -416,34 +405,32 @@ and ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles, with the clocks running
      - 8 cycles at most
      - Ports open after 6 cycles (run bench-ready-latency)
 
-While the core is in reset, ``op_in_ready``, ``acc_in_ready``, ``el_out_valid`` and
-``acc_out_valid`` are low, and every tile, set and BIST result is dropped. The core reset leaves
-the register port running, and ``reg_rst_n`` leaves traffic and a BIST run running. A beat or
-access offered in the first cycle after a reset ends is taken once the logic is ready. The
-routed netlists leave no control output unknown after reset (run top-signoff-4).
+The routed netlists leave no control output unknown after reset (run top-signoff-4).
 
 What the tensor array must do
 -----------------------------
 
-* Hold the column scales of a B block from their beats until the block is complete (at most
-  three beats later), and take Rb from beats 4 to 7 of the tile's first block.
+The tensor array must do four things, each defined in a section of Operand staging unit
+interface:
+
+* Hold the column scales of a B block until the block is complete, and take Rb from the tile's
+  first block (section Scales).
 * Name the reference sets of each accumulator tile with ``acc_in_aref`` and ``acc_in_bref``, and
-  free them with ``acc_in_afree`` and ``acc_in_bfree`` on the last tile that uses them.
+  free them with ``acc_in_afree`` and ``acc_in_bfree`` on the last tile that uses them (section
+  Reference sets).
 * For a sum over several K tiles, realign the running sum to each new pair's references and free
   the older sets with release-only beats, so ingress never waits for a set that only the finished
-  sum could free.
-* Hold the elements of a requantized strip until its sixteen scales have arrived in its first
-  sixteen beats.
+  sum could free (section Reference sets).
+* Hold the elements of a requantized strip until its sixteen scales have arrived (section
+  Accumulator beats).
 
 Power
 -----
 
-The unit's grid is fed from the SM's bump array on M9. The bumps stand 43.2 um apart for each net
-in both directions, in columns of VDD and VSS bumps that alternate 21.6 um apart across the width.
-Each bump is a 16 um pad centred over a VDD/VSS strap pair of the top's grid. The array starts at
-the first strap pair on M9 (across the width) and on M8 (along the height) whose pad lies on the
-die, and your bump array must land on the same points, because the IR figures below were taken
-with current entering there.
+The unit's grid is fed from the SM's bump array on M9, with the bump pitch and pads given in
+Operand staging unit specification, section Power. The array starts at the first strap pair on M9
+(across the width) and on M8 (along the height) whose pad lies on the die. Your bump array must
+land on the same points, because the IR figures below were taken with current entering there.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +447,8 @@ with current entering there.
      - Supply only. Straps 1.7 um wide and 1.0 um apart, a VDD/VSS pair every 5.4 um, eight pairs
        to a bump pitch
 
-The specification's limit on static IR drop is 3% of the supply on each rail. It is shared
-between the levels because their drops add, so a slice may drop 1% and the top 2%.
+The limits below are the slice's and the top's shares of the static IR drop limit of 3% of the
+supply on each rail (Operand staging unit specification, section Power).
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +475,8 @@ at estimated figures (see SRAM macros).
 Scan
 ----
 
-Every flop of the unit is a scan flop on one of 532 chains, stitched by location inside each slice
-and at the top. Register-port flops on ``reg_clk`` form chains of their own, and no chain ends on
-the first stage of a synchronizer.
+The chains are derived in Operand staging unit specification, section Scan and BIST. The table
+gives what the tester needs.
 
 .. list-table::
    :header-rows: 1
@@ -512,10 +498,10 @@ the first stage of a synchronizer.
    * - Tester budget in shift
      - 3 ns on each side of the 10 ns period
 
-To shift, hold ``scan_mode`` high, which keeps every clock gate open, set ``scan_en`` high and run
-both clocks at 100 MHz. A slice chain passes straight through the top between its north pin pair
-and the slice. Every chain was shifted with its expected length in the netlist simulation of the
-routed layouts (run top-signoff-4).
+To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at the shift rate in the
+table. A slice chain passes straight through the top between its north pin pair and the slice.
+Every chain was shifted with its expected length in the netlist simulation of the routed layouts
+(run top-signoff-4).
 
 The chain order is given by the netlists. Chain i of a level runs from ``scan_in[i]`` through the
 scan inputs of its flops to ``scan_out[i]``, in ``opstage.v`` for the top's chains and in
@@ -527,48 +513,16 @@ cycles have no timing mode of their own at either level.
 Memory BIST
 -----------
 
-BIST is run through the register port. Write 1 to CTRL bit 0 while the unit is idle, with no
-reference set in use, no tile or strip in any slice and nothing in flight at the ports. Then poll
-STATUS until bist_done is set, and read bist_pass and the BIST_RESULT words. If the unit is not
-idle, the command is refused, bist_refused is set and traffic goes on undisturbed, so
-check bist_refused while you poll. A command
-during a run is ignored, and register accesses are served during a run.
+You run BIST through the register port, whose registers and fields are listed in Operand staging
+unit interface, section Registers. Write 1 to CTRL bit 0 while the unit is idle, then poll STATUS
+until bist_done is set, and read bist_pass and the BIST_RESULT words. Check bist_refused while you
+poll, because a command on a unit that is not idle is refused and traffic goes on undisturbed. The
+idle condition, the march and the state of the ports during and after a run are given in Operand
+staging unit interface, section Memory BIST.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 12 58
-
-   * - Address
-     - Name
-     - Access
-     - Fields
-   * - 0x01
-     - CTRL
-     - WO
-     - Bit 0: writing 1 starts a BIST run. Reads 0
-   * - 0x02
-     - STATUS
-     - RO
-     - Bit 0 bist_busy, bit 1 bist_done, bit 2 bist_pass, bit 3 bist_refused, bit 8 ref_error
-   * - 0x04
-     - BIST_CYCLES
-     - RO
-     - Core cycles from the command to the end of the last run
-   * - 0x10 + 12s + m
-     - BIST_RESULT
-     - RO
-     - Bit 8 fail, bits [6:0] first failing address, for macro m of slice s
-
-bist_done stays high from the end of a run until the next command. bist_pass means that all 96
-macros passed and is valid while bist_done is high. During a run ``op_in_ready``,
-``acc_in_ready``, ``el_out_valid`` and ``acc_out_valid`` are low. Afterwards every slot, plane and
-buffer is empty, and every reference set is free and unwritten. A core reset aborts a run and
-clears STATUS and the results.
-
-A run tests all 96 macros in parallel with March C-, first on a solid background and then on a
-checkerboard. The 64-word macros skip addresses 64 to 127. The words of slice s lie at 0x10 + 12s
-to 0x1B + 12s, so slice 0 takes 0x10 to 0x1B and slice 7 takes 0x64 to 0x6F. Macro m within a
-slice is:
+The BIST_RESULT words of slice s lie at 0x10 + 12s to 0x1B + 12s, so slice 0 takes 0x10 to 0x1B
+and slice 7 takes 0x64 to 0x6F. Macro m within a slice, and the addresses that the march tests in
+it, are:
 
 .. list-table::
    :header-rows: 1
@@ -662,17 +616,17 @@ The following figures rest on those views and are therefore estimates:
 Slices inside the top
 ---------------------
 
-The slices are merged into the top's GDS, and you do not place them yourself. This section gives
-their abstract, the budgets that the slice was signed off against and where the top holds them, for
-checks that you run on the slices inside the unit.
+The slices are merged into the top's GDS, and you do not place them yourself. You need their
+abstract, the budgets that the slice was signed off against and their placements only for checks
+that you run on the slices inside the unit.
 
 Abstract and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice abstract is 217.62 x 108.81 um with 829 signal pins, M4 on its west and east edges and
-M5 on its north edge. Each pin is 0.5 um deep, so the top's wires land on its outer end. The slice
-routes on M1 to M6. Its clock pin, ``scan_en`` and ``scan_mode`` stand at the middle of the north
-edge, and its west and east handshakes at the middle of their edges.
+M5 on its north edge. Each pin is 0.5 um deep, so the top's wires land on its outer end. Its clock
+pin, ``scan_en`` and ``scan_mode`` stand at the middle of the north edge, and its west and east
+handshakes at the middle of their edges.
 
 Each budget counts from the clock arrival at the slice's reference register, the register nearest
 the mean clock arrival of the slice's registers, its late arrival for setup and its early arrival
@@ -760,33 +714,30 @@ for hold.
      - 5,000 ps in ``shift``
      - 0 ps in ``shift``
 
-Every slice port is registered inside the slice and faces a station register in the part beside
-it, so no path between a slice and the top crosses more than a slice edge and a station strip
-(Operand staging unit specification, section Handshakes at the pins and the slices). The input
-budget of 300 ps covers that station register's clock-to-output (about 120 ps for a scan flop at
-SS), a short repeated wire and 30 ps of skew to the mean arrival, and leaves the slice 416 ps of
-the period after the 25 ps of setup uncertainty. The output budget of 400 ps covers the wire, the
-station's enable logic and its setup, and leaves the slice about 316 ps for its clock-to-output and
-wire.
+Every slice port faces a station register in the part beside it (Operand staging unit specification,
+section Handshakes at the pins and the slices). The input budget of 300 ps covers that station
+register's clock-to-output (about 120 ps for a scan flop at SS), a short repeated wire and 30 ps of
+skew to the mean arrival, and leaves the slice 416 ps of the period after the 25 ps of setup
+uncertainty. The output budget of 400 ps covers the wire, the station's enable logic and its setup,
+and leaves the slice about 316 ps for its clock-to-output and wire.
 
 Signals that run the height of the top reach the slices through relay registers. The core reset
-tree, the BIST command and results and the station flags cross in hops of about two slices (about
-240 um at the slice pitch of 118.81 um), so each slice pin is also driven or sampled by a register
-close to it (Operand staging unit specification, section Relays across the height). The nets of the
-pin registers at the middle of the top's edges run up to 450 um, but they end at the parts' clock
-gates and queue writes and never at a slice pin (Operand staging unit specification, section
-Pin-to-part budget).
+tree, the BIST command and results and the station flags cross in hops of about two slices, so each
+slice pin is also driven or sampled by a register close to it (Operand staging unit specification,
+section Relays across the height). The nets of the pin registers at the middle of the top's edges
+run up to 450 um, but they end at the parts' clock gates and queue writes and never at a slice pin
+(Operand staging unit specification, section Pin-to-part budget).
 
 The scan pins and the mode pins are the exceptions:
 
 * In ``shift`` the top passes scan data straight through to the slice, so each side gets half of
   the 10 ns period. In ``func`` and ``mbist`` the scan pins carry no data and are bounded by a
   10 ns maximum delay with no hold check.
-* ``scan_en`` and ``scan_mode`` are held by case analysis in every mode (0 in ``func`` and
-  ``mbist``, 1 in ``shift``), so they are never timed and the top must hold them at the same
-  values. The slice's views leave them free, with 300 ps on ``scan_in``, ``scan_en`` and
-  ``scan_mode`` and 400 ps on ``scan_out``, only so that the views carry the arcs of both the
-  functional and the scan paths.
+* ``scan_en`` and ``scan_mode`` are held by case analysis in every mode at the values given in
+  Clocks and modes, so they are never timed and the top must hold them at the same values. The
+  slice's views leave them free, with 300 ps on ``scan_in``, ``scan_en`` and ``scan_mode`` and
+  400 ps on ``scan_out``, only so that the views carry the arcs of both the functional and the scan
+  paths.
 * ``rst_n`` at the slice is a synchronous input from the top's synchronized and relayed reset tree,
   and it carries the ordinary 300 ps input budget. Only the top's own reset pins are asynchronous.
 
@@ -837,7 +788,7 @@ are those of the final top layout (run top-signoff-4).
      - N
      - No relay, a 10 um band at the south edge
 
-Each slice also has a BIST stage beside it, and slice s takes lane group s of every bus.
+Each slice also has a BIST stage beside it.
 
 Slice budget check
 ~~~~~~~~~~~~~~~~~~
@@ -849,8 +800,9 @@ internal delay. The top's flow repairs against those views and never against the
 
 The slice budget check (``make slice-budgets``, run slice-budgets-3) fails on the final top. Of
 the 112 lines (eight slices, fourteen groups), 54 meet their budgets and 58 miss one. It ran on
-the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The typical corner and the flat variant were not run on this layout. The worst margin of
-each group over the eight slices and six sessions is below, and a negative margin is a miss.
+the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The
+typical corner and the flat variant were not run on this layout. The worst margin of each group
+over the eight slices and six sessions is below, and a negative margin is a miss.
 
 .. list-table::
    :header-rows: 1
@@ -918,10 +870,10 @@ each group over the eight slices and six sessions is below, and a negative margi
      - 1
 
 The worst input lines miss by as much in func as in shift (``op_valid`` into ``u_slice6`` arrives
-454.4 ps after the slice's reference register in func), so the top's side of these paths is longer
-than the slice was promised, while the slice's own side is short enough that the paths meet as a
-whole, in the top's timing with the views and flat (runs top-signoff-5 and flat-timing-6). The
-outputs miss where the top's capturing registers stand far from the slice pin or behind delay
+454.4 ps after the slice's reference register in func). The top's side of these paths is therefore
+longer than the slice was promised. The slice's own side is short enough that the paths meet as a
+whole, both in the top's timing with the views and flat (runs top-signoff-5 and flat-timing-6).
+The outputs miss where the top's capturing registers stand far from the slice pin or behind delay
 cells. Closing the budgets needs the top's flow to time the slice pins against them, and that has
 not been done. Until then the top's timing rests on the slice views, so time the slices inside the
 unit with the views as delivered.
