@@ -33,7 +33,9 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
        (top-signoff-3) the ready pins' paths to the station parts miss setup at the slow corner
        (``acc_out_ready`` -71.0 ps on 29 ends, ``el_out_ready`` -62.0 ps on 24), listed open. At
        commit ef941f5 ``+test=backpressure`` fails until the bench's receivers follow the ready
-       latency of two.
+       latency of two. With the bench's receivers brought to that rule (bench-ready-latency),
+       ``+test=backpressure`` passes in the sign-off bench of top-signoff-5, and the ready paths meet
+       setup at the slow corner there (+5.9 ps worst over the top).
    * - 2
      - high
      - With A, A, B, B and a long tensor-array latency, tile i+2 rewrote Ra while the accumulator tile
@@ -59,8 +61,8 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
      - high
      - The scale banks' pin edge stood 0.28 um from another macro, so their pins could not escape, and
        the accumulator buffers did not fit their column.
-     - A new column plan with a 7 um channel on the scale banks' pin side. The slice is about
-       200 x 98 um.
+     - A new column plan with a 7 um channel on the scale banks' pin side. The slice was then about
+       200 x 98 um. The final outline is given in the specification, section Floorplan.
      - Floorplan picture and global route of the first placed slice
    * - 6
      - medium
@@ -83,7 +85,8 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
    * - 9
      - medium
      - The transposer's flops and muxes overfilled a 40 um column walled off by the A banks.
-     - The column is 50 um wide.
+     - The column is 50 um wide. It became 57.7 um in the final floorplan (specification, section
+       Floorplan).
      - Placement density map of the first placed slice
    * - 10
      - medium
@@ -96,7 +99,8 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
    * - 11
      - medium
      - In 12 um station strips the rows beside a slice were too short for tap cells.
-     - 16 um strips. The top is about 232 x 894 um.
+     - 16 um strips. The top was then about 232 x 894 um. The final outline is given in the
+       specification, section Floorplan.
      - ``signoff run --early`` tap rule on the first placed top, and the placement check of the
        routed top (top-signoff-3)
    * - 12
@@ -146,10 +150,10 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
        same way under ``op_hold_a`` or ``op_hold_b``.
      - Every ingress ready rule counts the pin register and a beat for each cycle of ready. The
        operand queue keeps four entries and the accumulator queue gets a third.
-     - To be run: the bench with ``op_hold_a``, ``op_hold_b`` and ``acc_hold`` raised under
-       full-rate senders on both inputs, every beat checked and ``FIGURE acc_tile_cycles`` still
-       256. ``+test=workload`` in the bench at commit ef941f5 gives 128 cycles a tile and 256 an
-       accumulator tile.
+     - ``+test=holds`` drives the workload at full rate on both inputs against output stops of 200
+       to 711 cycles, with every beat checked, and ``make bench-holds`` counts the slices' hold
+       rises while beats were still being taken at the pins (bench-ready-latency). The sign-off
+       bench of top-signoff-5 passes it, with ``FIGURE acc_tile_cycles`` at 256.
    * - R2-2
      - medium
      - The reset synchronizer and the BIST controller in the north band put a register beside
@@ -159,15 +163,17 @@ A bench run is named by its plusarg (``+test=NAME``), and a layout run by the na
      - The core reset synchronizer and the BIST middle relay stand at the middle of the height,
        with a north relay and one relay for each half, so every hop is about two slices and the reset
        tree keeps its depth. The BIST settle and drain counts are recounted (14 and 16 cycles).
-     - To be run: slow-corner setup of every reset and BIST stage in the routed top of the second
-       revision, and the reset runs that check the cycle bound on it (``xcheck`` for the 6 cycles
-       to closed ports, ``+test=resets`` for no beat lost across ``rst_n``). The bench at commit
-       ef941f5 gives 2,764 cycles for a BIST run.
+     - Every reset and BIST stage of the routed top meets setup at the slow corner in top-signoff-5
+       (+5.9 ps worst over the top). ``+test=resets`` checks the bound of 6 cycles to closed ports
+       and that no beat is lost across ``rst_n``, and passes in the same run. The reset X check and
+       the gate-level MBIST run pass on the final netlists (top-signoff-4, ``make netlist-sim``),
+       the march taking 2,764 cycles.
    * - R2-3
      - medium
      - The pin registers add about 3,000 flops and the deeper queues about 2,100 more, so 96 top
        chains would average 297 to 319 flops against the limit of 300.
      - Chains recounted: 116 top chains for the 32,705 top flops of synthesis at commit ef941f5,
        532 scan ports.
-     - To be run on the routed top of the second revision: the layout check of chain lengths
-       (``make check-layout``) and the scan shift simulation (``make scan-sim``).
+     - On the final layouts, ``make check-layout`` finds 116 top chains on 116 scan ports, and the
+       scan shift simulation shifts all 532 chains with their lengths, the longest top chain 284
+       flops (top-signoff-4).

@@ -484,9 +484,12 @@ in the plan's proportions (57.7, 26.5 and 41.5 um).
 
 The top is 16 + 217.62 + 16 = 249.64 um wide and 30 + 8 x 108.81 + 8 x 10 = 980.64 um tall, 3.93
 times as tall as wide. A 30 um band on the north edge holds the register port with its own
-synchronizers, the BIST controller, the clock entry and the scan pins. Below it the slices stand in
-one column with 10 um channels between them, inside the 12 um that the plan allows, and the core
-reset synchronizer stands in the channel at the middle of the height. The west and east stations
+synchronizers, the BIST controller and the scan pins. The clock enters at the middle of the west
+edge (see Clock entry and hold). Below the band the slices stand in one column with 10 um channels
+between them, inside the 12 um that the plan allows, and the core reset synchronizer stands in the
+channel at the middle of the height. The placed origins are snapped to the placement grid, so the
+slice pitch is 118.848 um (118.656 um between ``u_slice3`` and ``u_slice4``) and the west strip
+16.032 um. The integration notes list the eight origins. The west and east stations
 each fill a 16 um strip, wide enough for tap cells in every row.
 
 The pins that reach every slice sit at the middle of their edges, each with its register beside it.
@@ -569,9 +572,10 @@ top's grid. The top's M8 and M9 straps, which carry no signals, are 1.7 um wide 
 a VDD/VSS pair every 5.4 um, eight pairs to a bump pitch. The M7 straps are 0.544 um wide, a pair
 every 8.64 um, and join the slices' M6 supply straps.
 
-In run top-signoff-2 the slices drew about 0.83 W of the top's 0.88 W at the activity of the
-gate-level runs, which is 3.6 W/mm2. The sparser M8 and M9 straps of that run (1.6 um every
-21.6 um) dropped 3.89% on VDD and 4.23% on VSS at the top.
+On the final layout the top draws 895 mW at the activity of the gate-level runs, 832 mW of it
+in the eight slices at the 104 mW of their own run, which is 3.7 W/mm2 (top-signoff-5). The grid
+above drops 1.62% on VDD and 1.32% on VSS there. The sparser M8 and M9 straps of run
+top-signoff-2 (1.6 um every 21.6 um) dropped 3.89% on VDD and 4.23% on VSS at 0.88 W.
 
 Scan and BIST
 -------------
