@@ -94,7 +94,7 @@ class Case:
                 if t and self.side_noise:
                     # only the first beat of a tile gives its operand and format
                     flags = 1 | (self.rng.getrandbits(2) << 1)
-                gap = timing.get("gap", 0) if t == 0 else self.beat_gap()
+                gap = timing.get("gap", 0) if t == 0 else self.beat_gap(timing, t)
                 head = header(flags, gap, timing.get("wait_east", 0) if t == 0 else 0,
                               timing.get("wait_west", 0) if t == 0 else 0)
                 lines.append((head << 1088) | (tile.scales[t] << 1024) | tile.data[t])
@@ -121,7 +121,7 @@ class Case:
                 continue
             flags = 1 | (tile.afree << 2) | (tile.bfree << 3) | (tile.aref << 4) | (tile.bref << 6)
             for b, data in enumerate(tile.ingress_data()):
-                gap = timing.get("gap", 0) if b == 0 else self.beat_gap()
+                gap = timing.get("gap", 0) if b == 0 else self.beat_gap(timing, b)
                 beat_flags = flags
                 if b and self.side_noise:
                     # only the first beat of a tile names and frees its sets
@@ -136,7 +136,9 @@ class Case:
             lines.append(((1 | (last << 1)) << 576) | (scale << 512) | data)
         self.dump("west", "expected accumulator out beats", lines)
 
-    def beat_gap(self):
+    def beat_gap(self, timing, beat):
+        if "beat_gaps" in timing:
+            return timing["beat_gaps"][beat]
         if self.beat_gaps and self.rng.random() < self.beat_gaps:
             return self.rng.choice([1, 1, 1, 2, 3, 7])
         return 0
@@ -475,6 +477,21 @@ def case_fpedge():
     return case
 
 
+def case_setwait():
+    case = Case("setwait", 114)
+    for group in range(4):
+        # Bring the second A tile in while the first leaves east and the previous group's
+        # accumulator tile reads its sets, so that egress fetches and reference reads take the
+        # row bank between a row word and its set word. The one-cycle gaps every 32 rows and the
+        # later start of each accumulator tile move the set requests across those reads.
+        first = case.a_tile()
+        second = case.a_tile(beat_gaps=[int(t % 32 == 0) for t in range(128)])
+        b = case.b_tile()
+        case.acc(second, b, gap=2 * group)
+        case.release(a=first, wait_east=first + 1)
+    return case
+
+
 # March faults
 
 def macro_path(slice_index, macro):
@@ -553,7 +570,7 @@ def write_march_faults(name, faults):
 
 def main():
     cases = [case_workload(), case_latency(), case_aaaa(), case_bbb(), case_fp4(), case_backpressure(),
-             case_refsets(), *case_resets(), *case_bist(), case_fpedge()]
+             case_refsets(), *case_resets(), *case_bist(), case_fpedge(), case_setwait()]
     for case in cases:
         print(f"generating {case.name}")
         case.write()
@@ -562,8 +579,8 @@ def main():
         write_march_faults(name, faults)
     total = sum(os.path.getsize(os.path.join(OUT, f)) for f in os.listdir(OUT))
     print(f"tests/cases holds {total / 1e6:.1f} MB")
-    if total > 10e6:
-        print("cases exceed 10 MB")
+    if total > 12e6:
+        print("cases exceed 12 MB")
         sys.exit(1)
 
 
