@@ -1014,6 +1014,7 @@ module opstage_tb;
       "resets": test_resets();
       "bist": test_bist();
       "fpedge": test_stream("fpedge", "");
+      "setwait": test_stream("setwait", "");
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
