@@ -65,8 +65,8 @@ After the pin registers and the output ready latency of two, the bench's receive
      - 2
      - 100% / 90%
 
-The slice's survivors are the three accepted above, unchanged. Both top survivors are accepted for
-now, with these reasons:
+The slice's survivors are the three accepted above, unchanged. The first top survivor is accepted
+for now, and the second has a directed test:
 
 * ``acc_in_ready`` of the east part beside slice 7 stuck at 1. Only the part beside slice 4 drives
   the pin. The stuck ready of another part feeds only its own pin-register clock gate and its own
@@ -74,13 +74,81 @@ now, with these reasons:
   queue is written from that register only in the cycle after a transfer, which loads the same
   value in both designs. No sequence at the ports can show it, and the proof was not decided
   within its minute.
-* ``ra_word_done`` stuck at 1 as the enable of the Ra set word registers in slice 6's ingress. The
-  registers then follow every later row, which shows only if the set write request waits for the
-  scale bank while the next row is already in the pipeline. The round robin grants the row word two
-  cycles before each set request, which hands the turn to the set request, so it waits only when an
-  egress fetch is granted in the cycle between and a reference read requests with it. A probe
-  bound into the bench (a throwaway file, not in the repository) counted the set requests of
-  slice 6 in the workload, back-pressure, holds, formats, refsets, aaaa and resets runs, and the
-  workload and holds runs again with every tile's start moved by 0 to 63 random cycles: 80 to 112
-  requests a run, at most one of them waiting, and none with a row behind it. No run of the
-  bench reaches that phase, so this is an open item for a directed test.
+* ``ra_word_done`` stuck at 1 as the enable of the Ra set word registers in slice 6's ingress
+  (mutant 94 of the top's check). The registers then load in every cycle, so a set write request
+  that is not granted in its first cycle writes the address, data and last-word flag of the cycle
+  after. The ``setwait`` run below makes such requests wait and catches the mutant.
+
+Waiting set write requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round robin of the row bank grants the row word two cycles before each set request, which
+hands the turn to the set request. A set request therefore waits only in one of two ways. Either an
+egress fetch is granted in the cycle between and a reference read requests together with the set
+request, or a fetch and then a reference read are granted ahead of the row word itself, which then
+takes the cycle in which the set request rises. Both need an A tile coming in while another A tile
+leaves east and an accumulator tile reads the row bank. The workload never does this, because its
+A tiles alternate with B tiles. A probe bound into the bench (a throwaway file, not in the
+repository) counted the set requests of slice 6 in the workload, back-pressure, holds, formats,
+refsets, aaaa and resets runs, and the workload and holds runs again with every tile's start moved
+by 0 to 63 random cycles. It found 80 to 112 requests a run and at most one of them waiting.
+
+The ``setwait`` case is four groups of two A tiles and one B tile. Each second A tile comes in
+right behind the first, while the first leaves east and the previous group's accumulator tile reads
+its sets. A one-cycle gap every 32 rows of the second tile, and accumulator tiles that start 0, 2,
+4 and 6 cycles after their tiles have left east, move the set requests across those reads. The
+accumulator tile of each second A tile then reads the set that a wait would spoil, and a release
+beat frees the set of the first tile. Every east and west beat is checked against the model, as in
+the other runs.
+
+The same probe counted 128 set requests in each slice of ``+test=setwait``. Seven of them wait one
+cycle, at the same cycles in all eight slices and in the three groups that have an accumulator tile
+before them. Three of the waits are of the first kind and four of the second. In three of them the
+next row is in the last stage of the Ra pipeline, and in four no row is there. The mutant shows in
+both cases, because the pipeline's row count has already moved to the next word whether or not a row
+follows. The earlier reason, that the mutant shows only with the next row in the pipeline, was
+too narrow.
+
+The mutant was placed in a copy of the RTL outside the repository, with the condition of line 246
+of the ingress stuck at 1 in slice 6 alone (a renamed copy of the ingress and of the slice module
+for that one instance). The run fails on the mutant at the ports:
+
+.. code-block:: text
+
+   ERROR [setwait] cycle 1109: case setwait west beat 320 (tile 1 beat 64) acc_out_data slice 6: expected 6bc4e52d4ff5b5a5 got 6be4f54d57fdd5c5
+   ERROR [setwait] cycle 1109: case setwait west beat 320 (tile 1 beat 64) acc_out_scale: expected 93b496aa7d8e98ad got 93b096aa7d8e98ad
+   setwait: 20 errors, 1120 cycles
+   BENCH FAIL
+
+It passes on the RTL:
+
+.. code-block:: text
+
+   [setwait] case setwait: 1536 operand beats, 1028 accumulator records, 1024 west beats
+   [setwait] case setwait complete at cycle 2132
+   setwait: 0 errors, 2132 cycles
+   BENCH PASS
+
+Run to the end with ``+max_errors=100000``, the mutant spoils west tiles 1, 2 and 3, one for each
+group with a wait, and only the slice 6 lanes of ``acc_out_data`` and byte 6 of ``acc_out_scale``.
+With the condition stuck in every slice the run fails at the same beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - RTL
+     - Mutant 94 in slice 6
+   * - The twelve runs before
+     - All pass
+     - All pass
+   * - ``+test=setwait``
+     - Passes, 2,132 cycles
+     - Fails at west beat 320
+
+``+test=setwait`` is now in the sign-off bench's runs. In the simulator it took 9.9 s with its
+build, against 9.8 s for ``+test=workload`` in the same series, on a machine shared with a
+sign-off run. It adds 2,132 cycles to the 59,020 of the other twelve runs. Its time in the sign-off
+bench and the mutant check of the top with the new run were not measured here, so the survivor
+count above is still that of the restaged check. The case files grow the generated cases to
+11.5 MB.
