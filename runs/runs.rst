@@ -384,6 +384,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 249.64 x 980.64 um
 
+   * - top-budget-views-study
+     - top
+     - global route after repair, on budgeted slice views (attempt 1 of 3 for the slice budgets)
+     - -234.8
+     - -62,000
+     - -86.4
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -430,3 +440,4 @@ Records
    handoff-2
    slice-signoff-7
    top-signoff-5
+   top-budget-views-study
