@@ -394,6 +394,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - top-deep-hang-study
+     - top
+     - routed, deeper slice clock hang (attempt 2 of 3 for the slice budgets): 56 of 112 budget lines miss
+     - +9.4
+     - 0
+     - +9.3 (fast)
+     - not read
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -441,3 +451,4 @@ Records
    slice-signoff-7
    top-signoff-5
    top-budget-views-study
+   top-deep-hang-study
