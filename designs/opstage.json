@@ -75,7 +75,6 @@
       "+test=backpressure",
       "+test=holds",
       "+test=refsets",
-      "+test=setwait",
       "+test=resets",
       "+test=bist",
       "+test=bist +sram_faults=march_faults_a",

@@ -77,7 +77,7 @@ for now, and the second has a directed test:
 * ``ra_word_done`` stuck at 1 as the enable of the Ra set word registers in slice 6's ingress
   (mutant 94 of the top's check). The registers then load in every cycle, so a set write request
   that is not granted in its first cycle writes the address, data and last-word flag of the cycle
-  after. The ``setwait`` run below makes such requests wait and catches the mutant.
+  after. The ``setwait`` case below makes such requests wait and catches the mutant.
 
 Waiting set write requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,9 +146,11 @@ With the condition stuck in every slice the run fails at the same beat.
      - Passes, 2,132 cycles
      - Fails at west beat 320
 
-``+test=setwait`` is now in the sign-off bench's runs. In the simulator it took 9.9 s with its
-build, against 9.8 s for ``+test=workload`` in the same series, on a machine shared with a
-sign-off run. It adds 2,132 cycles to the 59,020 of the other twelve runs. Its time in the sign-off
-bench and the mutant check of the top with the new run were not measured here, so the survivor
-count above is still that of the restaged check. The case files grow the generated cases to
+The design check allows a bench at most twelve runs, so the case does not get a run of its own
+in the sign-off bench. The ``+test=refsets`` run plays it after the refsets case and a power-on
+reset, and ``+test=setwait`` still plays it alone. The case files grow the generated cases to
 11.5 MB.
+
+With the case in the refsets run, the top's mutant check (``signoff run signoff/opstage.toml
+--only lock,design,bench,mutants -j 14``, 303 s for the mutants, commit after 509b7a0) passed with
+one survivor, 90, the east ready of slice 7 accepted above. Mutant 94 now fails.

@@ -1010,7 +1010,12 @@ module opstage_tb;
       "formats": test_formats();
       "backpressure": test_stream("backpressure", "");
       "holds": test_holds();
-      "refsets": test_refsets();
+      "refsets": begin
+        // the scale set runs: unwritten sets, then set writes that wait for the bank
+        test_refsets();
+        power_on_reset();
+        test_stream("setwait", "");
+      end
       "resets": test_resets();
       "bist": test_bist();
       "fpedge": test_stream("fpedge", "");
