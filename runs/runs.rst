@@ -404,6 +404,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - top-queue-heads-study
+     - top
+     - routed, queue heads from registered selects and the deeper hang (attempt 3 of 3 for the slice budgets): 66 of 112 budget lines miss
+     - +9.8
+     - 0
+     - +7.3 (fast)
+     - 9 tracks
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -452,3 +462,4 @@ Records
    top-signoff-5
    top-budget-views-study
    top-deep-hang-study
+   top-queue-heads-study
