@@ -13,13 +13,10 @@ specification.
 Sign-off status
 ---------------
 
-The slice is signed off. Its whole sign-off run (run slice-signoff-7) ended with SIGNOFF PASS on
-28 checks, with setup +41.8 ps at SS and hold +9.8 ps at FF in every mode.
-
-The top is not signed off yet. Its whole sign-off run on the final layout (run top-signoff-5)
-passed every check that ended and failed none, but it was stopped before its audits, the router's
-check and the last project checks had ended, so it has no verdict. The slice budget check fails on
-that layout.
+Both levels are signed off. Their whole sign-off runs, made by ``make signoff`` in a fresh clone
+(run fresh-clone-1), ended with SIGNOFF PASS: the slice on 28 checks (run slice-signoff-8, setup
++41.8 ps at SS and hold +9.8 ps at FF in every mode) and the top on 29 checks (run
+top-signoff-6). The slice budget check fails on the final layout, and the unit is not released.
 
 .. list-table::
    :header-rows: 1
@@ -30,45 +27,45 @@ that layout.
      - Run
    * - Timing with the slices' views, every mode
      - Pass, setup +5.9 ps at SS and hold +9.3 ps at FF
-     - top-signoff-5
+     - top-signoff-6
    * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants
      - Pass
-     - top-signoff-5
-   * - Netlist simulations (24 of 24), power, grid, IR drop (1.62% on VDD, limit 2%)
+     - top-signoff-6
+   * - Netlist simulations (24 of 24), power (895 mW), grid, IR drop (1.62% on VDD in top-signoff-5,
+       limit 2%)
      - Pass
-     - top-signoff-5
+     - top-signoff-6
    * - Placement, macros, LVS, electrical, corners, parasitics
      - Pass
-     - top-signoff-5
+     - top-signoff-6
    * - DRC
      - Pass, in the deck's 495 sampled windows
-     - top-signoff-5
+     - top-signoff-6
    * - Clock, constraint and exception audits
-     - No verdict. The func and mbist sessions at SS ended after three hours each, and the shift
-       session was still running when the run was stopped.
-     - top-signoff-5
-   * - Routing
-     - No verdict. The router's check had not run by the stop.
-     - top-signoff-5
-   * - Levels, goals, record
-     - Not reached. The level check of the grouped runs passed on the slice's earlier run.
-     - top-signoff-5, top-signoff-4
+     - Pass
+     - top-signoff-6
+   * - Routing, the router's own check
+     - Pass
+     - top-signoff-6
+   * - Levels, goals
+     - Pass
+     - top-signoff-6
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-5
+     - top-signoff-6
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
-     - top-signoff-4
+     - fresh-clone-1
    * - Floorplan and scan layout check
      - Pass
-     - top-signoff-4
+     - fresh-clone-1
    * - Flat timing of both levels
      - Pass in func, mbist and shift at SS and FF, setup +6.1 ps at SS and hold +9.9 ps at FF,
        every register clock pin timed
-     - flat-timing-6
+     - flat-timing-6, fresh-clone-1
    * - Slice port budgets at the top
      - Fail, 58 of 112 lines miss (see Slices inside the top)
-     - slice-budgets-3
+     - slice-budgets-3, fresh-clone-1
 
 Flat timing counts the interface budgets from the same reference register as the top's sign-off,
 the top register nearest the mean clock arrival of the top's own registers. Counted from the mean
@@ -874,6 +871,31 @@ The worst input lines miss by as much in func as in shift (``op_valid`` into ``u
 longer than the slice was promised. The slice's own side is short enough that the paths meet as a
 whole, both in the top's timing with the views and flat (runs top-signoff-5 and flat-timing-6).
 The outputs miss where the top's capturing registers stand far from the slice pin or behind delay
-cells. Closing the budgets needs the top's flow to time the slice pins against them, and that has
-not been done. Until then the top's timing rests on the slice views, so time the slices inside the
-unit with the views as delivered.
+cells.
+
+Three attempts to close the budgets missed them, each on a layout built beside the final one and not
+taken into the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Attempt
+     - Lines that miss
+     - Run
+   * - The top placed, repaired and routed on slice views that carry the budgets
+     - no final figure; -234.8 ps setup at global route
+     - top-budget-views-study
+   * - Each slice hung on the latest node of the top's tree that reaches it in time
+     - 56 of 112
+     - top-deep-hang-study
+   * - Queue heads picked by a registered one-hot select, and the deeper hang
+     - 66 of 112
+     - top-queue-heads-study
+
+The top's side of the missed lines carries logic between a register and the slice pin: the queue
+head multiplexers and their select buffers, the hold multiplexer of ``op_valid``, which follows the
+slice's own ``op_hold_a`` and ``op_hold_b`` in the same cycle, and hold cells on the slice outputs.
+Closing the budgets needs registers of the top alone at the slice pins and budgets by port group,
+with both levels signed off again. Until then the top's timing rests on the slice views, so time
+the slices inside the unit with the views as delivered.

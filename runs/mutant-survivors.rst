@@ -152,5 +152,5 @@ reset, and ``+test=setwait`` still plays it alone. The case files grow the gener
 11.5 MB.
 
 With the case in the refsets run, the top's mutant check (``signoff run signoff/opstage.toml
---only lock,design,bench,mutants -j 14``, 303 s for the mutants, commit after 509b7a0) passed with
+--only lock,design,bench,mutants -j 14``, 303 s for the mutants, commit 8446601) passed with
 one survivor, 90, the east ready of slice 7 accepted above. Mutant 94 now fails.

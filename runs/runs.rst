@@ -414,6 +414,25 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - fresh-clone-1 (slice-signoff-8)
+     - slice
+     - whole sign-off run in make signoff from a fresh clone at 8446601: SIGNOFF PASS, 28 checks
+     - +41.8
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0 (DRC pass)
+     - 217.62 x 108.81 um
+   * - fresh-clone-1 (top-signoff-6)
+     - top
+     - whole sign-off run in make signoff from a fresh clone at 8446601: SIGNOFF PASS, 29 checks
+     - +5.9
+     - 0
+     - +9.3 (fast)
+     - 0
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -463,3 +482,4 @@ Records
    top-budget-views-study
    top-deep-hang-study
    top-queue-heads-study
+   fresh-clone-1
