@@ -86,12 +86,12 @@ $(CI_DIR)/ci-layout-top.log:    | $(CI_DIR)/ci-place-top.log
 $(CI_DIR)/ci-power-sources.log: | $(CI_DIR)/ci-place-top.log
 $(CI_DIR)/ci-slice-budgets.log: | $(CI_DIR)/ci-backend-top.log
 
-# Sign-off groups that need no layout, mutants included since the bench passes
+# Sign-off groups that need no layout: mutants since the bench passes, coverage since RTL freeze
 ci-signoff-slice:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants -j $(CI_CORES)
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
 
 ci-signoff-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
 
 # Slice holds under full-rate senders, and that check failing on the plain workload
 ci-bench-holds:

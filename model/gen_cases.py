@@ -295,11 +295,11 @@ def case_aaaa():
 
 
 def case_bbb():
+    # Four B tiles back to back take the four free sets; the third and fourth reuse the planes of
+    # the first and second in the other format.
     case = Case("bbb", 104)
-    tiles = [case.b_tile() for _ in range(4)]
-    case.release(b=tiles[0], wait_east=1)
-    case.release(b=tiles[1], wait_east=2)
-    tiles.append(case.b_tile())
+    for fmt in (om.FP8, om.FP8, om.FP4, om.FP4):
+        case.b_tile(fmt)
     return case
 
 

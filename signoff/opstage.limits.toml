@@ -75,6 +75,11 @@ output_ns = [0.0, 2.5]
 figure = "bench_tile_cycles"
 max = 128
 
+# B tiles back to back, with every set free and the east ready: each stages in 128 cycles too
+[[goal]]
+figure = "bench_bbb_tile_cycles"
+max = 128
+
 [[goal]]
 figure = "bench_acc_tile_cycles"
 max = 256

@@ -138,6 +138,7 @@ module opstage_tb;
   int       acc_beats_sent = 0;
   int       releases_sent = 0;
   longint   first_op_cycle = -1;
+  longint   op_first_cycle [16];
   longint   op_last_cycle [16];
   longint   east_first_cycle [16];
   longint   west_first_cycle [16];
@@ -287,6 +288,7 @@ module opstage_tb;
       do @(posedge check_clk); while (!(op_in_ready === 1'b1 && op_in_valid) && !abort_streams);
       if (abort_streams) break;
       if (first_op_cycle < 0) first_op_cycle = cycle;
+      if (i % 128 == 0 && i / 128 < 16) op_first_cycle[i / 128] = cycle;
       if (i % 128 == 127 && i / 128 < 16) op_last_cycle[i / 128] = cycle;
       op_beats_sent++;
       @(negedge clk);
@@ -681,6 +683,21 @@ module opstage_tb;
     $display("FIGURE aaaa_tile_cycles %0d", tile_time(east_first_cycle, 4));
   endtask
 
+  // B tiles back to back with every set free and the east ready. The figure is the most cycles
+  // that any one tile takes at op_in, from its first beat taken to its last.
+  task automatic test_bbb();
+    longint worst = 0;
+    load_case("bbb");
+    start_streams();
+    wait_streams(30000);
+    for (int t = 0; t < op_count / 128; t++) begin
+      longint span = op_last_cycle[t] - op_first_cycle[t] + 1;
+      $display("[%s] B tile %0d: %0d cycles from its first to its last op_in beat", test_name, t, span);
+      if (span > worst) worst = span;
+    end
+    $display("FIGURE bbb_tile_cycles %0d", worst);
+  endtask
+
   task automatic test_latency();
     longint worst [2] = '{0, 0};
     load_case("latency");
@@ -982,6 +999,7 @@ module opstage_tb;
   // test selection
   initial begin
     for (int t = 0; t < 16; t++) begin
+      op_first_cycle[t] = 0;
       op_last_cycle[t] = 0;
       east_first_cycle[t] = 0;
       west_first_cycle[t] = 0;
@@ -1005,7 +1023,7 @@ module opstage_tb;
       "workload": test_workload();
       "latency": test_latency();
       "aaaa": test_aaaa();
-      "bbb": test_stream("bbb", "bbb_tile_cycles");
+      "bbb": test_bbb();
       "fp4": test_stream("fp4", "");
       "formats": test_formats();
       "backpressure": test_stream("backpressure", "");
