@@ -34,7 +34,8 @@ beats, which brings B-transposed columns 16s to 16s+15 to slice s. Each slice th
        each A row and running Rb of each B column, scale-word gathering for the scale banks
    * - Transposer (``opstage_transposer``)
      - Two planes of 16 rows x 32 nibble lanes (2,048 bits each), per-lane write and read addresses,
-       an input rotator and output rotators that feed registers
+       an input rotator and output rotators that feed registers, and a copy of a plane's last three
+       rows
    * - Element banks
      - Eight 128 x 64 macros: A slots 0 and 1 and B slots 0 and 1, two banks each (lanes 0 to 7 and
        8 to 15)
@@ -85,9 +86,22 @@ write and read address. The last group stays in the plane and is read from there
 so the banks are free for egress reads from the first egress beat on and the other plane serves the
 next B tile.
 
-A slot takes a new tile only after the previous tile in it has been read out. With the east always
-ready, a tile's last read comes one cycle before the first write of the tile two behind it, so three
-tiles of one operand in a row stage at full rate.
+A tile of one operand in a row of three reuses the slot of the tile two ahead of it. An A slot takes
+the new tile once at most one read of the old tile is left after the read issued in that cycle, and
+that read is forced in the next cycle, past the east's hold. With the east always ready, the old
+tile's last read then comes one cycle before the new tile's first write.
+
+B egress starts two cycles later than A egress after the last ingress beat, because the last
+group's drain into the banks comes two cycles after the write of the last beat, and a bank is
+never written and read in one cycle. A B slot therefore takes the new tile once at most three reads
+of the old tile are left after the read issued in that cycle. Those are rows 13 to 15 of the old
+tile's last group, which stays in the plane: the transposer copies them aside in the cycle in which
+the new tile's first beat is written, and the old tile reads them from the copy, however long the
+east holds it. The new tile writes row j of the plane at its beat j, and so never reaches these
+rows before the copy, and it drains into the banks only from its beat 16, after every bank read of
+the old tile, which ends at the old tile's beat 111. A group-0 write uses none of the plane's read
+selects, so a plane may then be read and written in one cycle. Three tiles of one operand in a row,
+and so any number, stage at full rate.
 
 Latency
 ~~~~~~~

@@ -21,6 +21,9 @@ module opstage_egress (
   input  logic [1:0][127:0]   b_rdata,
   output logic                plane_read,
   output logic                plane_read_slot,
+  output logic                plane_read_format,
+  output logic                plane_read_kept,
+  input  logic                kept_rows,
   output logic [3:0]          plane_read_beat,
   input  logic [127:0]        plane_rdata,
   input  logic [1:0][63:0]    a_first_word,
@@ -145,6 +148,8 @@ module opstage_egress (
       plane_read <= issue && from_plane;
     end
     plane_read_slot <= head_slot;
+    plane_read_format <= head_format;
+    plane_read_kept <= kept_rows && beat[3:0] >= 4'd13;
     plane_read_beat <= beat[3:0];
   end
 

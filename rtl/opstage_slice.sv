@@ -164,6 +164,10 @@ module opstage_slice (
   logic [127:0] drain_data;
   logic         plane_read;
   logic         plane_read_slot;
+  logic         plane_read_format;
+  logic         plane_read_kept;
+  logic         keep_rows;
+  logic         kept_rows;
   logic [3:0]   plane_read_beat;
   logic [127:0] plane_rdata;
 
@@ -179,8 +183,12 @@ module opstage_slice (
     .drain_plane (drain_plane),
     .drain_beat  (drain_beat),
     .drain_data  (drain_data),
+    .keep        (keep_rows),
+    .keep_plane  (next_b_slot),
     .rd_valid    (plane_read),
     .rd_plane    (plane_read_slot),
+    .rd_format   (plane_read_format),
+    .rd_kept     (plane_read_kept),
     .rd_beat     (plane_read_beat),
     .rd_data     (plane_rdata)
   );
@@ -367,6 +375,8 @@ module opstage_slice (
     .head_format     (head_format),
     .head_set        (head_set),
     .force_last      (force_last),
+    .keep_rows       (keep_rows),
+    .kept_rows       (kept_rows),
     .issue           (issue),
     .egress_beat     (egress_beat),
     .op_hold_a       (op_hold_a),
@@ -404,6 +414,9 @@ module opstage_slice (
     .b_rdata         (b_rdata),
     .plane_read      (plane_read),
     .plane_read_slot (plane_read_slot),
+    .plane_read_format (plane_read_format),
+    .plane_read_kept (plane_read_kept),
+    .kept_rows       (kept_rows),
     .plane_read_beat (plane_read_beat),
     .plane_rdata     (plane_rdata),
     .a_first_word    (a_first_word),

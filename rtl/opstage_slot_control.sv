@@ -33,6 +33,8 @@ module opstage_slot_control (
   output logic       head_format,
   output logic [1:0] head_set,
   output logic       force_last,
+  output logic       keep_rows,
+  output logic       kept_rows,
   input  logic       issue,
   input  logic [6:0] egress_beat,
   output logic       op_hold_a,
@@ -237,7 +239,11 @@ module opstage_slot_control (
   // admission of the next tile's first beat, decided one cycle ahead
   // A first beat shown in cycle p writes its A slot from cycle p + 2 and its transposer plane from
   // p + 1. An A slot is let go when at most one read of its old tile is left after the read issued
-  // now, and that last read is then forced in cycle p + 1. A B slot must be fully read.
+  // now, and that last read is then forced in cycle p + 1. A B slot is let go when at most three
+  // reads of its old tile are left after the read issued now. Those are rows 13 to 15 of the old
+  // tile's last group, which the transposer keeps aside when the new tile starts; the new tile
+  // writes row j of its plane at its beat j and its slot from its beat 16, and every read of the
+  // old tile's slot came before its beat 112.
   logic [7:0] issued_after;
   logic       head_a_next;
   logic       head_b_next;
@@ -252,7 +258,7 @@ module opstage_slot_control (
   assign a_slot_open = a_count[next_a_slot] == 2'd0
                        || (a_count[next_a_slot] == 2'd1 && head_a_next && issued_after >= 8'd127);
   assign b_slot_open = b_count[next_b_slot] == 2'd0
-                       || (b_count[next_b_slot] == 2'd1 && head_b_next && issued_after == 8'd128);
+                       || (b_count[next_b_slot] == 2'd1 && head_b_next && issued_after >= 8'd125);
   assign a_open = a_slot_open && !a_in_use[next_a_set];
   assign b_open = b_slot_open && !b_in_use[next_b_set];
 
@@ -267,6 +273,20 @@ module opstage_slot_control (
   end
 
   assign force_last = !op_hold_a && head_a_next && egress_beat == 7'd127;
+
+  // Keep the last rows of the head B tile's plane when the next tile in its slot starts, and read
+  // them from the kept copy until the head tile has left.
+  assign keep_rows = tile_start && tile_operand && head_valid && head_operand && head_slot == next_b_slot && !pop;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      kept_rows <= 1'b0;
+    end else if (keep_rows) begin
+      kept_rows <= 1'b1;
+    end else if (pop) begin
+      kept_rows <= 1'b0;
+    end
+  end
 
   // idle for BIST
   assign unit_idle = ingress_idle && egress_idle && store_idle && accum_idle && !head_valid

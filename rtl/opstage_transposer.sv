@@ -12,8 +12,12 @@ module opstage_transposer (
   output logic         drain_plane,
   output logic [6:0]   drain_beat,
   output logic [127:0] drain_data,
+  input  logic         keep,
+  input  logic         keep_plane,
   input  logic         rd_valid,
   input  logic         rd_plane,
+  input  logic         rd_format,
+  input  logic         rd_kept,
   input  logic [3:0]   rd_beat,
   output logic [127:0] rd_data
 );
@@ -30,6 +34,7 @@ module opstage_transposer (
   // latency one edge). A read of group 7 may follow the write of beat 127 in the next cycle.
   logic [1:0][15:0][15:0][7:0] plane;
   logic [1:0]                  plane_fp4;
+  logic [2:0][15:0][7:0]       kept;
 
   // split beat numbers
   logic [3:0]  write_index;
@@ -73,6 +78,9 @@ module opstage_transposer (
   logic              read_pending;
   logic              read_from;
   logic              read_fp4;
+  logic              read_kept;
+  logic [1:0]        read_row;
+  logic [3:0]        read_turn;
 
   always_ff @(posedge clk) begin
     write_lanes <= to_lanes(wr_data, write_index);
@@ -81,12 +89,15 @@ module opstage_transposer (
     drain_next <= {write_group - 3'd1, write_index};
     drain_fp4 <= wr_format;
     read_from <= rd_plane;
-    read_fp4 <= plane_fp4[rd_plane];
+    read_fp4 <= rd_format;
+    read_kept <= rd_kept;
+    read_row <= 2'(rd_beat - 4'd13);
+    read_turn <= rd_beat;
     for (int p = 0; p < 2; p++) begin
       select_row[p] <= {16{wr_valid && wr_plane == 1'(p) && write_group[0]}} & write_onehot;
       select_diagonal[p] <= {16{wr_valid && wr_plane == 1'(p) && !write_group[0] && write_group != 3'd0}}
                             & write_onehot
-                            | {16{rd_valid && rd_plane == 1'(p)}} & read_onehot;
+                            | {16{rd_valid && !rd_kept && rd_plane == 1'(p)}} & read_onehot;
       if (wr_valid && wr_plane == 1'(p)) begin
         plane_fp4[p] <= wr_format;
       end
@@ -122,6 +133,15 @@ module opstage_transposer (
     end
   end
 
+  // Keep rows 13 to 15 of a plane when a new tile starts in it, before its beat 13 can write them.
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      for (int r = 0; r < 3; r++) begin
+        kept[r] <= plane[keep_plane][13 + r];
+      end
+    end
+  end
+
   // select one slot per column
   // A plane is never drained and read in the same cycle, so its row and diagonal selects share one OR.
   logic [1:0][15:0][7:0] plane_columns;
@@ -136,6 +156,15 @@ module opstage_transposer (
                                 | plane[p][i][(c + i) & 15] & {8{select_diagonal[p][i]}};
         end
       end
+    end
+  end
+
+  // Column c of a kept row i is slot [i][c + i], as in the plane.
+  logic [15:0][7:0] kept_columns;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      kept_columns[c] = kept[read_row][4'(c) + read_turn];
     end
   end
 
@@ -154,7 +183,7 @@ module opstage_transposer (
     drain_plane <= drain_from;
     drain_beat <= drain_next;
     if (read_pending) begin
-      rd_data <= to_beat(plane_columns[read_from], read_fp4);
+      rd_data <= to_beat(read_kept ? kept_columns : plane_columns[read_from], read_fp4);
     end
   end
 
@@ -173,8 +202,13 @@ module opstage_transposer (
   always_ff @(posedge clk) checks_armed <= checks_armed || rst;
 
   // check integration rules
+  // A plane is read in the cycle of a write only while the write is of group 0, which uses no
+  // select, and only at or past the row being written.
   rule_plane_exclusive: assert property (@(posedge clk) disable iff (rst || !checks_armed)
-    !(wr_valid && rd_valid && wr_plane == rd_plane));
+    !(wr_valid && rd_valid && !rd_kept && wr_plane == rd_plane) || (write_group == 3'd0 && write_index <= rd_beat));
+
+  rule_kept_rows: assert property (@(posedge clk) disable iff (rst || !checks_armed)
+    !(rd_valid && rd_kept) || rd_beat >= 4'd13);
 
   rule_format_constant: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(wr_valid && wr_beat != 7'd0) || wr_format == plane_fp4[wr_plane]);
