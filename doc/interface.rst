@@ -412,7 +412,8 @@ Memory BIST
 
 Writing 1 to CTRL bit 0 starts a BIST run if the unit is idle, which means that no reference set is
 in use, no slice holds a tile or strip and nothing is in flight at the ports. Otherwise the command is
-refused, bist_refused is set and traffic goes on. A command while a run is in progress is ignored.
+refused: bist_refused is set, bist_done and bist_pass are low, BIST_CYCLES and the BIST results
+keep the last run's values, and traffic goes on. A command while a run is in progress is ignored.
 
 A run tests all 96 macros in parallel with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0), first on a solid background and then on a checkerboard, in which bit i of word a is written as

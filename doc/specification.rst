@@ -166,7 +166,7 @@ data pins of a lane group stand level with their slice and are captured in the p
      - The east parts' queue writes
    * - ``acc_control``
      - ``acc_in_aref``, ``acc_in_bref``, ``acc_in_afree``, ``acc_in_bfree``, ``acc_in_release``
-     - The east parts' queue writes
+     - The east parts' queue writes and release registers
    * - ``el_permit``
      - ``el_out_ready``
      - The east parts' output pin registers
@@ -182,7 +182,12 @@ data pins of a lane group stand level with their slice and are captured in the p
      - The scale broadcast stages, which take ``op_taken``
 
 A beat taken at edge e waits in the pin registers and is written into its part's queue at e+1,
-together with the registered valid and controls. The data pin registers are enabled by ready
+together with the registered valid and controls. A release-only beat is not queued: each east part
+loads it into a release register at e+1 and presents it to the slice in the next cycle, ahead of any
+queued beat and whatever the slice's hold, so it frees its sets at e+4 in every slice. An operand
+tile whose first beat is taken at e+1 or later takes its set at e+5 at the earliest, so a release
+acts in the order in which it was taken relative to the tiles at ``op_in``, and never waits for
+``acc_out``. The data pin registers are enabled by ready
 registers, so no pin reaches a clock gate, and neither a pin nor a pin register enters a ready rule.
 
 Ingress queues

@@ -73,6 +73,13 @@ class Case:
         # accumulator tiles up to and including this item, for wait_west
         return sum(1 for tile, _, _ in self.stream.acc_items[:item + 1] if not isinstance(tile, om.Release))
 
+    def release_sets(self, aref=0, bref=0, afree=0, bfree=0, **timing):
+        # a release-only beat that names sets, not tiles, so it may name a set that is free
+        item = len(self.stream.acc_items)
+        self.stream.acc_items.append((om.Release(aref, bref, afree, bfree), None, None))
+        self.acc_timing[item] = timing
+        return item
+
     def release(self, a=None, b=None, inside=None, **timing):
         item = self.stream.add_release(a, b)
         self.acc_timing[item] = timing
@@ -492,6 +499,37 @@ def case_setwait():
     return case
 
 
+def case_relorder():
+    # The first accumulator tile frees Rb set 0 with its last beat while its last strips are held
+    # west, and a release-only beat then names that free set. The next B tile takes set 0, three
+    # more take sets 1 to 3 once their old tiles are released, and the B tile after them needs set
+    # 0 again. The accumulator tile that frees it comes long after that tile could have come in.
+    case = Case("relorder", 115)
+    b = [case.b_tile() for _ in range(4)]
+    a = case.a_tile()
+    case.acc(a, b[0], afree=0, bfree=1)
+    case.release_sets(bref=0, bfree=1)
+    b_set0 = case.b_tile(wait_east=a + 1, gap=450)
+    case.release(b=b[1], wait_west=1)
+    case.release(b=b[2])
+    case.release(b=b[3])
+    more = [case.b_tile() for _ in range(3)]
+    case.acc(a, b_set0, afree=1, bfree=1, wait_east=more[-1] + 1, gap=400)
+    case.b_tile()
+    return case
+
+
+def case_bist_refuse():
+    # A tile and its partner for the BIST refusals after a run, which come after bist_after's
+    # tiles and so take set 1
+    case = Case("bist_refuse", 116)
+    case.stream.next_set = [1, 1]
+    a0 = case.a_tile()
+    b0 = case.b_tile()
+    case.acc(a0, b0)
+    return case
+
+
 # March faults
 
 def macro_path(slice_index, macro):
@@ -570,7 +608,8 @@ def write_march_faults(name, faults):
 
 def main():
     cases = [case_workload(), case_latency(), case_aaaa(), case_bbb(), case_fp4(), case_backpressure(),
-             case_refsets(), *case_resets(), *case_bist(), case_fpedge(), case_setwait()]
+             case_refsets(), *case_resets(), *case_bist(), case_fpedge(), case_setwait(), case_relorder(),
+             case_bist_refuse()]
     for case in cases:
         print(f"generating {case.name}")
         case.write()
@@ -579,8 +618,8 @@ def main():
         write_march_faults(name, faults)
     total = sum(os.path.getsize(os.path.join(OUT, f)) for f in os.listdir(OUT))
     print(f"tests/cases holds {total / 1e6:.1f} MB")
-    if total > 12e6:
-        print("cases exceed 12 MB")
+    if total > 14e6:
+        print("cases exceed 14 MB")
         sys.exit(1)
 
 

@@ -43,6 +43,7 @@ module opstage_bist_control #(
   logic [4:0] answer_count;
   logic [3:0] settle_count;
   logic [4:0] drain_count;
+  logic [15:0] run_cycles;
 
   logic       accept;
   logic       all_answered;
@@ -75,10 +76,15 @@ module opstage_bist_control #(
     end else begin
       slice_start <= '0;
       case (state)
+        // A command ends the last run's done and pass, and its outcome is one of a run or a
+        // refusal. A refused command leaves the cycle count and the results alone.
         IDLE: begin
           if (command) begin
             state <= CHECK;
             block <= 1'b1;
+            done <= 1'b0;
+            pass <= 1'b0;
+            refused <= 1'b0;
             drain_count <= '0;
           end
         end
@@ -95,9 +101,6 @@ module opstage_bist_control #(
           if (accept) begin
             state <= ANSWER;
             busy <= 1'b1;
-            done <= 1'b0;
-            pass <= 1'b0;
-            refused <= 1'b0;
             slice_start <= '1;
             answered <= '0;
             started <= '0;
@@ -162,19 +165,30 @@ module opstage_bist_control #(
   end
 
   // run length, command to done
+  // The count runs in a register of its own and is shown once the run ends, so a command that
+  // the slices decline keeps the last run's figure.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_cycles <= '0;
+    end else if (accept) begin
+      run_cycles <= 16'(DRAIN + 1);
+    end else if (busy && run_cycles != 16'hFFFF) begin
+      run_cycles <= run_cycles + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles <= '0;
-    end else if (accept) begin
-      cycles <= 16'(DRAIN + 1);
-    end else if (busy && cycles != 16'hFFFF) begin
-      cycles <= cycles + 16'd1;
+    end else if (capture && slice_sel == 4'd11) begin
+      cycles <= (run_cycles == 16'hFFFF) ? run_cycles : run_cycles + 16'd1;
     end
   end
 
   // result registers, index 12s + m
+  // A run that ends writes all 96, so they are cleared only by reset.
   always_ff @(posedge clk) begin
-    if (rst || accept) begin
+    if (rst) begin
       result_fail <= '0;
       result_addr <= '0;
     end else if (capture) begin

@@ -54,7 +54,7 @@ module opstage_east_part #(
   // beats in three.
   localparam int AccumDepth = 3;
 
-  localparam int AccumWidth = 263;
+  localparam int AccumWidth = 262;
   localparam int ElementWidth = SIDE_FIELDS ? 165 : 160;
   localparam logic [ElementWidth-1:0] ElementReset = SIDE_FIELDS ? {5'h1F, 160'd0} : '0;
 
@@ -63,6 +63,10 @@ module opstage_east_part #(
   logic [255:0]                      pin_data;
   logic                              ready_last;
   logic [AccumWidth-1:0]             accum_head;
+  logic                              pin_release;
+  logic                              release_valid;
+  logic [5:0]                        release_fields;
+  logic                              accum_pop;
   logic [$clog2(AccumDepth + 1)-1:0] accum_count;
   logic                              accum_empty;
   logic [3:0]                        accum_places;
@@ -88,7 +92,27 @@ module opstage_east_part #(
     pin_data <= acc_in_data;
   end
 
-  // accumulator queue, written from the pin registers
+  // Release-only beats pass the queue. Each is presented to the slice in the cycle after its
+  // pin register, ahead of any data beat and whatever the slice's hold, so it frees its sets a
+  // fixed four edges after it is taken, before any op_in tile taken later takes a set. A release
+  // taken at every edge still finds the port free, since each one leaves in its own cycle.
+  assign pin_release = pin_control[6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= pin_taken && pin_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_taken && pin_release) begin
+      release_fields <= pin_control[5:0];
+    end
+  end
+
+  // accumulator queue of data beats, written from the pin registers
   opstage_queue #(
     .WIDTH (AccumWidth),
     .DEPTH (AccumDepth)
@@ -96,23 +120,24 @@ module opstage_east_part #(
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .push_valid  (pin_taken),
+    .push_valid  (pin_taken && !pin_release),
     .push_ready  (1'b1),
-    .push_data   ({pin_control, pin_data}),
-    .pop         (acc_valid),
+    .push_data   ({pin_control[5:0], pin_data}),
+    .pop         (accum_pop),
     .head_data   (accum_head),
     .count       (accum_count),
     .empty       (accum_empty)
   );
 
-  // present the head unless the slice holds
-  assign acc_valid = !accum_empty && !acc_hold;
+  // present a release, or else the head unless the slice holds
+  assign accum_pop = !accum_empty && !acc_hold && !release_valid;
+  assign acc_valid = release_valid || accum_pop;
   assign acc_data = accum_head[255:0];
-  assign acc_aref = accum_head[257:256];
-  assign acc_bref = accum_head[259:258];
-  assign acc_afree = accum_head[260];
-  assign acc_bfree = accum_head[261];
-  assign acc_release = accum_head[262];
+  assign acc_aref = release_valid ? release_fields[1:0] : accum_head[257:256];
+  assign acc_bref = release_valid ? release_fields[3:2] : accum_head[259:258];
+  assign acc_afree = release_valid ? release_fields[4] : accum_head[260];
+  assign acc_bfree = release_valid ? release_fields[5] : accum_head[261];
+  assign acc_release = release_valid;
 
   // Set ready when a beat taken next cycle is sure to find an entry. The
   // places count the queue after this edge, the beat in the pin register and
@@ -126,7 +151,7 @@ module opstage_east_part #(
     end
   end
 
-  assign accum_places = 4'(accum_count) + 4'(ready_last) + 4'(acc_in_ready) - 4'(acc_valid);
+  assign accum_places = 4'(accum_count) + 4'(ready_last) + 4'(acc_in_ready) - 4'(accum_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +196,7 @@ module opstage_east_part #(
   assign el_out_scale = element_out[159:128];
 
   // idle when no beat is held, waits in the pin registers or arrives from the slice
-  assign idle_now = !rst && accum_empty && !pin_taken && element_idle && !el_valid;
+  assign idle_now = !rst && accum_empty && !pin_taken && !release_valid && element_idle && !el_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

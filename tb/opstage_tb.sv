@@ -125,6 +125,7 @@ module opstage_tb;
   longint   cycle = 0;
   longint   cycle_limit = 60000;
   bit       checking = 1'b0;
+  bit       skip_compare = 1'b0;
   bit       abort_streams = 1'b0;
   bit       reg_abort = 1'b0;
   bit       op_done = 1'b0;
@@ -416,6 +417,15 @@ module opstage_tb;
   int tail_stall_beat = -1;
   int tail_stall_left = 0;
 
+  // Stops that a test sets and clears: east_stop and west_stop hold el_out_ready and
+  // acc_out_ready low. west_stop_beat stops the west once that many beats have left, until
+  // west_stop_east tiles have left east.
+  bit east_stop = 1'b0;
+  bit west_stop = 1'b0;
+  int west_stop_beat = -1;
+  int west_stop_east = 0;
+  bit west_stopped = 1'b0;
+
   always @(negedge clk) begin
     east_consume = consumer_pattern(0);
     west_consume = consumer_pattern(1);
@@ -429,6 +439,13 @@ module opstage_tb;
       tail_stall_left--;
       el_out_ready = 1'b0;
     end
+    if (west_stop_beat >= 0 && west_index >= west_stop_beat) begin
+      west_stop_beat = -1;
+      west_stopped = 1'b1;
+    end
+    if (west_stopped && east_tiles >= west_stop_east) west_stopped = 1'b0;
+    if (east_stop) el_out_ready = 1'b0;
+    if (west_stop || west_stopped) acc_out_ready = 1'b0;
   end
 
   task automatic compare_east();
@@ -476,7 +493,7 @@ module opstage_tb;
           if (east_index >= east_count) begin
             fail($sformatf("case %s: unexpected east beat %0d", case_name, east_index));
           end else begin
-            compare_east();
+            if (!skip_compare) compare_east();
             if (east_index % 128 == 0 && east_index / 128 < 16) east_first_cycle[east_index / 128] = cycle;
             if (east_mem[east_index][1283]) east_tiles++;
           end
@@ -526,7 +543,7 @@ module opstage_tb;
           if (west_index >= west_count) begin
             fail($sformatf("case %s: unexpected west beat %0d", case_name, west_index));
           end else begin
-            compare_west();
+            if (!skip_compare) compare_west();
             if (west_index % 256 == 0 && west_index / 256 < 16) west_first_cycle[west_index / 256] = cycle;
             if (west_mem[west_index][577]) west_tiles++;
           end
@@ -753,6 +770,19 @@ module opstage_tb;
     reg_write_word(RegClear, 32'h1);
     wait_streams(30000);
     expect_reg(RegStatus, 32'h0, 32'h100, "ref_error at the end");
+  endtask
+
+  // A release-only beat that frees a free set while an accumulator tile's last strips are held
+  // west. The B tile that takes the set next must keep it: the B tile after the next three waits
+  // for that set, and the accumulator tile that names it reads the right Rb.
+  task automatic test_release_order();
+    load_case("relorder");
+    west_stop_beat = 131;
+    west_stop_east = 6;
+    start_streams();
+    wait_streams(30000);
+    west_stop_beat = -1;
+    west_stopped = 1'b0;
   endtask
 
   task automatic test_resets();
@@ -994,6 +1024,43 @@ module opstage_tb;
       if (first_op_cycle > command_cycle + bist_cycles + 400) fail("op_in beat taken long after the march ended");
     end
     port_watch_from = -1;
+
+    // Commands refused after the run, each for another cause: a tile held in its slot while the
+    // next comes in, sets in use, and a strip held west. Each leaves bist_refused alone set, and
+    // BIST_CYCLES and the results of the run. A faulted run's macros change the data, so the
+    // beats are counted there but not compared.
+    skip_compare = faulted;
+    load_case("bist_refuse");
+    east_stop = 1'b1;
+    start_streams();
+    wait (op_beats_sent >= 160);
+    repeat (50) @(negedge clk);
+    reg_write_word(RegCtrl, 32'h1);
+    expect_reg(RegStatus, 32'h8, 32'hF, "BIST command with a tile held in its slot and the next coming in");
+    expect_reg(RegBistCycles, 32'(bist_cycles), 32'hFFFF_FFFF, "BIST_CYCLES after that refusal");
+    east_stop = 1'b0;
+    wait (east_tiles >= 2);
+    repeat (20) @(negedge clk);
+    reg_write_word(RegCtrl, 32'h1);
+    expect_reg(RegStatus, 32'h8, 32'hF, "BIST command with sets in use");
+    expect_reg(RegBistCycles, 32'(bist_cycles), 32'hFFFF_FFFF, "BIST_CYCLES after that refusal");
+    wait (west_index >= 20);
+    west_stop = 1'b1;
+    repeat (300) @(negedge clk);
+    reg_write_word(RegCtrl, 32'h1);
+    expect_reg(RegStatus, 32'h8, 32'hF, "BIST command with a strip held west");
+    west_stop = 1'b0;
+    wait_streams(20000);
+    skip_compare = 1'b0;
+    expect_reg(RegBistCycles, 32'(bist_cycles), 32'hFFFF_FFFF, "BIST_CYCLES after the refused commands");
+    for (int s = 0; s < 8; s++) begin
+      for (int m = 0; m < 12; m++) begin
+        reg_read(RegBistResult + 8'(12 * s + m), value);
+        want = 32'(bist_expected[12 * s + m]);
+        if ((value & 32'h17F) !== want) fail($sformatf("BIST_RESULT slice %0d macro %0d after the refused commands: %h, expected %h",
+                                                       s, m, value, want));
+      end
+    end
   endtask
 
   // test selection
@@ -1033,6 +1100,8 @@ module opstage_tb;
         test_refsets();
         power_on_reset();
         test_stream("setwait", "");
+        power_on_reset();
+        test_release_order();
       end
       "resets": test_resets();
       "bist": test_bist();
