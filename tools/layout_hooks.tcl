@@ -48,6 +48,20 @@ proc layout_routed_repair {setup_margin hold_margin rules_file drc_report top_la
   repair_routed_timing {*}$options
 }
 
+# Open an incremental session on a routed database before small edits
+# In OpenROAD terms: global_route -start_incremental. laypnr's follow_edits opens it.
+proc layout_open_edits {} {
+  follow_edits
+}
+
+# Place the changed cells, route the changed nets globally and in detail, and extract again
+# In OpenROAD terms: detailed_placement, global_route -end_incremental on the changed nets,
+# detailed_route and extract_parasitics. laypnr's follow_edits -detailed does these in one call;
+# global_route -end_incremental then closes the session.
+proc layout_route_edits {drc_report top_layer} {
+  follow_edits -detailed -route_args [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
+
 # Write a block's abstract with its shapes unbloated and its edges in detail
 # -edge_detail 2 keeps the shapes near the edges as they are, so that the top's router sees
 # where it can reach the pins.
