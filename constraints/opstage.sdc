@@ -85,11 +85,30 @@ set_output_delay {*}$register_edge -min 0 $register_outputs
 # Scan chains
 # In shift the tester gets 3 ns of the 10 ns period on each side, which leaves the top 7 ns for
 # the run from a north pin to the slices and back.
+# The register port's flops form the chain from scan_in[0] to scan_out[0], which shifts on
+# reg_clk, so those two pins take the same budget against reg_clk and stay out of the crossing
+# bounds below. The tester drives both clocks in shift.
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_edge -max 3000 [get_ports scan_in*]
-  set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core_edge -max 3000 [get_ports scan_out*]
-  set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+  set core_scan_inputs {}
+  foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[0\]"} {
+      lappend core_scan_inputs $port
+    }
+  }
+  set core_scan_outputs {}
+  foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[0\]"} {
+      lappend core_scan_outputs $port
+    }
+  }
+  set_input_delay {*}$core_edge -max 3000 $core_scan_inputs
+  set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+  set_output_delay {*}$core_edge -max 3000 $core_scan_outputs
+  set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+  set_input_delay {*}$register_edge -max 3000 [get_ports {scan_in[0]}]
+  set_input_delay {*}$register_edge -min 0 [get_ports {scan_in[0]}]
+  set_output_delay {*}$register_edge -max 3000 [get_ports {scan_out[0]}]
+  set_output_delay {*}$register_edge -min 0 [get_ports {scan_out[0]}]
 } else {
   # Bound scan_in to one shift period, because func and mbist hold scan_en low and the pin carries no data there.
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]

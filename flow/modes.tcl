@@ -31,6 +31,8 @@ proc read_mode_constraints {mode} {
       unset_path_exceptions -hold -from [functional_inputs]
       unset_input_delay -clock clk [get_ports scan_in*]
       unset_output_delay -clock clk [get_ports scan_out*]
+      unset_input_delay -clock reg_clk [get_ports {scan_in[0]}]
+      unset_output_delay -clock reg_clk [get_ports {scan_out[0]}]
     }
     unset -nocomplain ::env(SIGNOFF_MODE)
   }
