@@ -421,6 +421,10 @@ interface:
 * Hold the elements of a requantized strip until its sixteen scales have arrived (section
   Accumulator beats).
 
+Shared memory, for its part, must send each tile's partner (the tile of the other operand that it
+is multiplied with) before the fourth tile of its own operand that follows it, since a tile waits at
+the tile boundary for its set and the tiles behind it wait too (section Reference sets).
+
 Power
 -----
 

@@ -246,6 +246,8 @@ The reference exponents of a tile are:
 * Rb[n] for B column n = 16s + c, the largest byte s over the tile's ingress beats t with
   t mod 16 = c.
 
+Every scale byte counts as an unsigned number here, ``8'hFF`` included.
+
 ``el_out_scale`` gives lane group s the bits [32s+31:32s]:
 
 .. list-table::
@@ -257,7 +259,8 @@ The reference exponents of a tile are:
    * - A, egress beat t
      - Bits [7:0] are byte s of ingress beat t's scale word. Bits [31:8] are 0
    * - B, beat i = 0 to 3 of K block j
-     - Byte c (c = 0 to 3) is the block j scale of column 16s + 4i + c
+     - Byte c (c = 0 to 3) is the block j scale of column 16s + 4i + c, taken from ingress group 2j
+       in FP8
    * - B, beat i = 4 to 7 of K block 0
      - Byte c is Rb[16s + 4(i - 4) + c]
    * - B, any other beat
@@ -298,7 +301,8 @@ choices. Let E be the largest exponent field in the block.
 * If the block holds a NaN, its scale is ``8'hFF`` and every element is ``8'h7F``.
 * Otherwise the scale X is E - 8, or 0 if E is below 8. An all-zero block gets scale 0.
 * Each element is the value divided by 2^(X - 127), rounded to the nearest E4M3 value with ties to
-  even. Subnormal E4M3 values are kept, magnitudes above 448 saturate to 448, and zero keeps its sign.
+  even. Subnormal E4M3 values are kept, magnitudes above 448 saturate to 448, and a value that
+  rounds to zero keeps its sign.
 
 FP4 elements are moved as nibbles and never interpreted.
 
@@ -319,15 +323,21 @@ references of each new pair of tiles and releases the older sets with release-on
 accumulator tile then names the last pair.
 
 A tile whose operand's next set is still in use waits at the tile boundary, and so do the tiles behind
-it. The same holds for a tile whose operand's next slot is not yet empty.
+it. Shared memory must therefore send each tile's partner (the tile of the other operand that it is
+multiplied with) before the fourth tile of its own operand that follows it. The same holds for a tile
+whose operand's next slot is not yet empty. A tile that waits for its set or its slot can have up to
+four beats taken before ``op_in_ready`` falls.
 
-After reset and after a BIST run every set is unwritten. A set is written once the ingress of its tile
-is complete. An accumulator tile that names an unwritten set uses 127 for every exponent of that set,
-so a tile that names two unwritten sets is rescaled by 1, and ``STATUS.ref_error`` is set.
+After reset and after a BIST run every set is unwritten. A set is written by the time its tile's first
+beat is presented on ``el_out``. An accumulator tile that names an unwritten set uses 127 for every
+exponent of that set, so a tile that names two unwritten sets is rescaled by 1, and
+``STATUS.ref_error`` is set.
 
-Freeing a set that an accumulator tile in progress still names, or naming a set whose tile has not
-finished its ingress, is a protocol error. The rows rescaled after the set is rewritten then use the
-new values.
+Freeing a set that an accumulator tile in progress still names, freeing a set whose tile has not
+finished its ingress, or naming a set before its tile's first beat is presented on ``el_out``, is a
+protocol error. Such a free may be lost, and the set then stays in use. The rows rescaled after an
+Ra set is rewritten then use the new values. A tile keeps the Rb values that it read at its first
+beat.
 
 Throughput and latency
 ----------------------
@@ -347,7 +357,8 @@ The register port uses a four-phase handshake on ``reg_clk``. The master sets ``
 ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The unit performs the access and raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the unit lowers
 ``reg_ack``. The master can raise ``reg_req`` again in the next ``reg_clk`` cycle. Address and data
-must stay unchanged while ``reg_req`` is high.
+must stay unchanged while ``reg_req`` is high. Out of core reset, the unit raises ``reg_ack`` within 8
+``reg_clk`` cycles of ``reg_req``, and lowers it in the ``reg_clk`` cycle after ``reg_req`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +391,8 @@ must stay unchanged while ``reg_req`` is high.
    * - 0x10 + 12s + m
      - BIST_RESULT
      - RO
-     - Bit 8 fail, bits [6:0] first failing address, for macro m of slice s
+     - Bit 8 fail, bits [6:0] first failing address, for macro m of slice s; bits [6:0] are 0 for a
+       passing macro
 
 Other addresses read 0, and writes to them are ignored. bist_done stays high from the end of a run until
 the next command. bist_pass is all 96 macros passing and is valid while bist_done is high.
@@ -411,17 +423,20 @@ Memory BIST
 -----------
 
 Writing 1 to CTRL bit 0 starts a BIST run if the unit is idle, which means that no reference set is
-in use, no slice holds a tile or strip and nothing is in flight at the ports. Otherwise the command is
-refused: bist_refused is set, bist_done and bist_pass are low, BIST_CYCLES and the BIST results
-keep the last run's values, and traffic goes on. A command while a run is in progress is ignored.
+in use, no slice holds a tile or strip and nothing is in flight at the ports. A beat offered but not
+yet taken is not in flight: either it is taken first and the command is refused, or the run starts and
+the beat is taken after it. A command that is not taken as a run is refused: bist_refused is set,
+bist_done and bist_pass are low, BIST_CYCLES and the BIST results keep the last run's values, and
+traffic goes on. A command while a run is in progress is ignored.
 
 A run tests all 96 macros in parallel with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0), first on a solid background and then on a checkerboard, in which bit i of word a is written as
 d XOR ((i XOR a) AND 1). The 64-word macros skip addresses 64 to 127. The result of each macro is a fail
 flag and the address of the first read that mismatched. A run ends within 20,000 core cycles of the
 command. While it runs, ``op_in_ready`` and ``acc_in_ready`` are low and ``el_out_valid`` and
-``acc_out_valid`` are low. Afterwards every slot, plane and buffer is empty, and every reference set is
-free and unwritten. Register accesses are served during a run.
+``acc_out_valid`` are low. Afterwards every slot, plane and buffer is empty, every reference set is
+free and unwritten, and the next tile of each operand takes set 0. Register accesses are served
+during a run.
 
 Resets
 ------
@@ -440,12 +455,16 @@ running.
      - The core is in reset from at most 6 cycles after the pin falls until at most 8 cycles after it
        rises. While in reset ``op_in_ready``, ``acc_in_ready``, ``el_out_valid`` and ``acc_out_valid``
        are low. Every tile, strip, slot, plane and set state is dropped, every set becomes unwritten,
-       a BIST run is aborted, and STATUS and the BIST results are cleared. The register port is not
-       reset. An access in flight completes with defined data (the reset values of core registers),
-       and a new request is taken once the core is out of reset
+       a BIST run is aborted, and STATUS, BIST_CYCLES and the BIST results are cleared. On an idle unit
+       ``op_in_ready`` and ``acc_in_ready`` are high by the time the core is out of reset. The
+       register port is not reset. An access in flight completes with defined data (the reset values
+       of core registers), and a write in flight may or may not take effect. A new request is taken
+       once the core is out of reset
    * - ``reg_rst_n`` alone
-     - ``reg_ack`` and ``reg_rdata`` are 0 while in reset. Both sides of the register port are reset
-       and an access in flight is dropped. Traffic, a BIST run and STATUS go on unchanged
+     - The register port is in reset from at most 3 ``reg_clk`` cycles after the pin falls until at
+       most 3 after it rises. ``reg_ack`` and ``reg_rdata`` are 0 while in reset. Both sides of the
+       register port are reset, an access in flight is dropped, and a write in flight may or may not
+       take effect. Traffic, a BIST run and STATUS go on unchanged
 
 No port accepts a transfer while the logic behind it is in reset. A beat or access offered in the first
 cycle after a reset ends is taken once the logic is ready, and is never lost.
