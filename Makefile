@@ -25,6 +25,10 @@ B_BANK_PATTERN     ?= u_element_banks\.g_macro\[[4-7]\]
 SCALE_BANK_PATTERN ?= u_scale_store\.g_bank\[[01]\]
 BUFFER_PATTERN     ?= u_accum\.u_buffer[01]
 
+# Slice outline, fixed at RTL freeze: 217.62 x 108.81 um, which the synthesized cells of that
+# commit gave at 62% utilization. The floorplan keeps this height and makes the width twice it.
+SLICE_HEIGHT ?= 108.81
+
 # First stage of the synchronizer module, which must not end a scan chain
 SYNC_FIRST_STAGE ?= stage1_meta
 
@@ -119,9 +123,12 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 # The top bars the ICGx*DC clock gates, whose enable setup at the slow corner is 75 to 95 ps against
 # 41 to 55 ps for the other sizes: the enables of the west station's pin registers come straight
 # from the pins, and the tree builder had sized their gates to ICGx8DC.
+# The placement density is 0.58: at 0.60 the east parts of slices 0 and 1 gathered in the channel
+# corner between those slices, where global routing overflowed 18 tracks and slice 0's acc_data
+# missed setup by 110 ps; at 0.63 it overflowed 168, and at 0.58 it left 5 to the router.
 TOP_PNR_ENV = $(PNR_ENV) PNR_DONT_USE="$(PNR_DONT_USE) ICGx*DC_ASAP7*" DESIGN=$(TOP) OUT_DIR=$(TOP_DIR) \
   BLOCK_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/$(SLICE).lef" \
-  BLOCK_LIBS="$(MACRO_LIBS)" BLOCK_SLOW_LIBS=$(SLICE_DIR)/$(SLICE)_slow.lib BLOCK_FAST_LIBS=$(SLICE_DIR)/$(SLICE)_fast.lib TOP_LAYER=M7 SCAN_CHAINS=$(TOP_SCAN_CHAINS) PLACE_DENSITY=0.60 \
+  BLOCK_LIBS="$(MACRO_LIBS)" BLOCK_SLOW_LIBS=$(SLICE_DIR)/$(SLICE)_slow.lib BLOCK_FAST_LIBS=$(SLICE_DIR)/$(SLICE)_fast.lib TOP_LAYER=M7 SCAN_CHAINS=$(TOP_SCAN_CHAINS) PLACE_DENSITY=0.58 \
   SDC=$(TOP_SDC)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_slow.lib FORCE

@@ -52,6 +52,24 @@ read_mode_constraints shift
 routed_repair 0 1
 read_mode_constraints func
 
+# Take the spare hold cells off the top's last setup misses
+# Routing moved some port paths past setup after global route had trimmed their delay cells:
+# on the top built for density 0.58, the two acc_out pins of slices 5 and 6 and seven acc_in
+# data pin registers missed by up to 3.8 ps at the slow corner while their hold slack at the
+# fast corner was 53 to 81 ps. Delay cells on paths within 5 ps of setup are taken off while
+# each endpoint keeps 20 ps of hold in every mode, then made one size smaller where taking
+# them off would leave less, and only the changed nets are routed again.
+if {$design eq "opstage"} {
+  layout_open_edits
+  set edits [drop_spare_hold_cells 5 20]
+  incr edits [shrink_spare_hold_cells 5 20]
+  if {$edits > 0} {
+    layout_route_edits $drc_report $::env(TOP_LAYER)
+  }
+  global_route -end_incremental
+  read_mode_constraints func
+}
+
 # Count what the router left
 set violations [router_violations $drc_report]
 puts "eco: $violations router violations"

@@ -163,3 +163,74 @@ proc drop_spare_hold_cells {setup_margin margin} {
   }
   return [llength $dropped]
 }
+
+# Make the delay cells of the last setup misses one size smaller
+# Where taking a delay cell off would leave too little hold, a smaller one often serves: on the
+# top built for density 0.58, two acc_in data pin registers of slice 1 still missed setup by
+# 0.7 ps behind three HB4xp67 each, with 53 ps of hold slack at the fast corner, about what one
+# HB4xp67 takes there. On each path within the setup margin at the slow corner, the delay cells
+# are swapped for the next smaller size in path order until the path meets the margin, and a
+# swap is undone where the endpoint's hold slack falls under the hold margin in the mode at
+# hand. The swaps that stand are then checked in functional and shift mode, and undone where
+# either falls under the margin.
+proc shrink_spare_hold_cells {setup_margin margin} {
+  set mode $::constraint_mode
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[regexp {^HB([234])xp67_ASAP7_75t_(.*)$} [get_property $inst ref_name] -> size vt]} {
+        dict lappend ends $end [list [get_full_name $inst] $size $vt]
+      }
+    }
+  }
+
+  # swap in path order while setup misses and hold allows
+  set swaps {}
+  dict for {end cells} $ends {
+    foreach cell $cells {
+      if {[endpoint_slack max slow $end] >= $setup_margin} {
+        break
+      }
+      lassign $cell name size vt
+      replace_cell [get_cells $name] [lindex [get_lib_cells */HB[expr {$size - 1}]xp67_ASAP7_75t_$vt] 0]
+      if {[endpoint_slack min fast $end] < $margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$vt] 0]
+      } else {
+        lappend swaps [list $end $name $size $vt]
+      }
+    }
+  }
+
+  # undo the swaps whose endpoint falls under the hold margin in another mode
+  foreach check_mode [lsort -unique [list $mode func shift]] {
+    read_mode_constraints $check_mode
+    set kept {}
+    foreach swap $swaps {
+      lassign $swap end name size vt
+      if {[endpoint_slack min fast $end] < $margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$vt] 0]
+      } else {
+        lappend kept $swap
+      }
+    }
+    set swaps $kept
+  }
+  read_mode_constraints $mode
+  puts "hold: [llength $swaps] delay cells made one size smaller on [dict size $ends] paths within $setup_margin ps of setup"
+  return [llength $swaps]
+}
+
+# Worst slack at an endpoint, max or min, at one corner; a large value where it has no check
+proc endpoint_slack {kind corner end} {
+  set path_end [lindex [find_timing_paths -path_delay $kind -scenes $corner -to $end] 0]
+  if {$path_end eq ""} {
+    return 1e9
+  }
+  return [get_property $path_end slack]
+}
