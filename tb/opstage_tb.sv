@@ -713,6 +713,16 @@ module opstage_tb;
       if (span > worst) worst = span;
     end
     $display("FIGURE bbb_tile_cycles %0d", worst);
+
+    // The same tiles again, with the east stopped for 30 cycles once 117 beats have left, just
+    // after the third tile was let in while the first still had rows 13 to 15 of its last group
+    // to read. Those rows are then read after the third tile has written over them in the plane,
+    // so they must come from the transposer's kept copy.
+    power_on_reset();
+    load_case("bbb");
+    tail_stall_beat = 117;
+    start_streams();
+    wait_streams(30000);
   endtask
 
   task automatic test_latency();
