@@ -472,7 +472,8 @@ The slice outline is derived from the synthesized cell area at 62% utilization a
 ratio. The twelve macros cover 6,724 um2 (ten of 16.72 x 21.6 um and two of 33.25 x 46.8 um). The
 first synthesis gave 6,946 um2 of cells, and the swap to scan flops adds 967 um2, so the slice needs
 (6,946 + 967 + 6,724) / 0.62 = 23,608 um2. At 2:1 in whole rows of 0.27 um that is 217.62 x
-108.81 um (61.8% utilization). The outline is fixed with the RTL (see RTL freeze).
+108.81 um (61.8% utilization). The outline is fixed with the RTL (see RTL freeze), and the Makefile gives its height, since the
+cells of the repaired RTL (7,328 um2) would give a larger one; they fill it to 63.5%.
 
 Macros stand in columns of at most four, and every pin edge faces a channel of logic that uses it.
 The columns keep the plan's order, and the three logic columns share the width left by the macros
@@ -600,8 +601,8 @@ Scan and BIST
 -------------
 
 Every flop is a scan flop, on chains of at most 300 flops that are stitched by location inside each
-slice and at the top. A slice holds about 13,200 flops, so it needs at least 45 chains and has 52.
-The top's 32,705 flops (see Size) need at least 110 chains, and the top has 116, about 282 flops a
+slice and at the top. A slice holds 13,650 flops, so it needs at least 46 chains and has 52.
+The top's 32,753 flops (see Size) need at least 110 chains, and the top has 116, about 282 flops a
 chain. The north edge therefore carries 116 + 8 x 52 = 532 scan inputs and as many outputs.
 Register-port flops form their own chains on ``reg_clk``, and no chain ends on a synchronizer's first
 stage.
@@ -625,20 +626,23 @@ Size
    * - Slice
      - 32,000
      - 7,400
-     - 42,403
-     - 13,258
+     - 48,164
+     - 13,650
    * - Top
      - 30,000
      - 15,000
-     - 62,484
-     - 32,705
+     - 62,004
+     - 32,753
 
-The slice's extra flops are in the accumulator path and in the transposer's pipeline registers.
+The slice's extra flops are in the accumulator path and in the transposer's pipeline registers and
+its copy of a plane's last three rows.
 The accumulator path holds about 4,000, because rows wait seven stages for their first Ra word and a
 12-entry output queue takes the reads that were committed before ``q_hold`` was seen. The top's
 extra flops are in the station parts' pin registers, queues and egress buffers, which Handshakes at
-the pins and the slices derives. The top's figures are those of the restaged RTL (commit ef941f5),
-which added 7,287 flops to the 25,418 of the first synthesis. Both levels stay inside the size
+the pins and the slices derives. The figures are those of commit b262562, whose RTL adds the transposer's row copy
+to the slice (392 flops) and the east parts' release registers and the BIST controller's run count
+to the top (48 flops). The restaging of the top (commit ef941f5) had added 7,287 flops to the 25,418
+of the first synthesis. Both levels stay inside the size
 limit, which is 1.5 times the cell count that each level's limits set (96,000 cells a slice and
 90,000 at the top).
 
@@ -656,7 +660,9 @@ trees, routing, GDS and a whole sign-off run of each level) called for no RTL ch
 outlines derived in Floorplan are fixed with it. From here an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-The one change since is the restaging of the top's handshakes (commit ef941f5), for the setup
-misses of the top's whole run top-signoff-3 and for Design review, rows R2-1 to R2-3. It changes
-only the top's modules, so the slice's netlist and layout stay as they were, and both outlines are
-kept.
+The restaging of the top's handshakes (commit ef941f5) came first, for the setup misses of the
+top's whole run top-signoff-3 and for Design review, rows R2-1 to R2-3. It changed only the top's
+modules. Three repairs followed, each for a failing bench case: B tiles in a row that did not stage
+at one beat a cycle (commit aeb64be, slice), release-only beats that waited behind held strips and
+freed a later tile's set, and BIST commands refused with two outcomes (commit b262562, top). Both
+outlines are kept.
