@@ -433,6 +433,43 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 249.64 x 980.64 um
 
+   * - top-place-density-study
+     - top
+     - global route after repair at placement density 0.60, repaired RTL: overflow stops the flow
+     - -110.1
+     - -885.5
+     - -30.6
+     - 18 tracks
+     - not run
+     - 249.64 x 980.64 um
+   * - top-place-density-study
+     - top
+     - global route after repair at density 0.63
+     - -100.4
+     - -7,370.8
+     - +19.6
+     - 168 tracks
+     - not run
+     - 249.64 x 980.64 um
+   * - top-place-density-study
+     - top
+     - routed at density 0.58, then the routed ECO that takes off and shrinks spare delay cells
+     - +5.9
+     - 0
+     - +5.3 (fast)
+     - 5 tracks
+     - 0
+     - 249.64 x 980.64 um
+   * - slice-signoff-9
+     - slice
+     - whole sign-off run of the repaired slice at 87b5042: SIGNOFF PASS, 28 checks
+     - +33.3
+     - 0
+     - +9.5 (fast)
+     - not read
+     - 0 (DRC pass)
+     - 217.62 x 108.81 um
+
 Records
 -------
 
@@ -483,3 +520,5 @@ Records
    top-deep-hang-study
    top-queue-heads-study
    fresh-clone-1
+   top-place-density-study
+   slice-signoff-9
