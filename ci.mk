@@ -128,7 +128,7 @@ ci-power-sources:
 
 # Show the slice budget check failing on its bad case
 # The check itself fails on the routed top (58 slice and port group lines miss a budget, run
-# slice-budgets-3), so it runs in make signoff and its result is listed in the README.
+# signoff-scripts-1), so it runs in make signoff and its result is listed in the README.
 ci-slice-budgets:
 	$(MAKE) --no-print-directory slice-budgets-bad
 

@@ -522,3 +522,5 @@ Records
    fresh-clone-1
    top-place-density-study
    slice-signoff-9
+   signoff-scripts-1
+   handoff-3
