@@ -13,10 +13,12 @@ specification.
 Sign-off status
 ---------------
 
-Both levels are signed off. Their whole sign-off runs, made by ``make signoff`` in a fresh clone
-(run fresh-clone-1), ended with SIGNOFF PASS: the slice on 28 checks (run slice-signoff-8, setup
-+41.8 ps at SS and hold +9.8 ps at FF in every mode) and the top on 29 checks (run
-top-signoff-6). The slice budget check fails on the final layout, and the unit is not released.
+The final layouts are those that the flow of commit 8716093 builds. The slice is signed off on
+them: its whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-9, setup +33.3
+ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them yet: its whole run
+(top-signoff-7) passed every check that it ended but did not end, so its audits, the router's check
+and the level check have no result on this layout. The slice budget check fails on the final
+layout, and the unit is not released.
 
 .. list-table::
    :header-rows: 1
@@ -26,52 +28,53 @@ top-signoff-6). The slice budget check fails on the final layout, and the unit i
      - Result
      - Run
    * - Timing with the slices' views, every mode
-     - Pass, setup +5.9 ps at SS and hold +9.3 ps at FF
-     - top-signoff-6
+     - Pass, setup +1.9 ps at SS, hold +4.9 ps at FF (func, mbist) and +0.6 ps (shift)
+     - top-signoff-7
    * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants
      - Pass
-     - top-signoff-6
-   * - Netlist simulations (24 of 24), power (895 mW), grid, IR drop (1.62% on VDD in top-signoff-5,
-       limit 2%)
+     - top-signoff-7
+   * - Netlist simulations (24 of 24), power, grid, IR drop (1.63% on VDD, limit 2%)
      - Pass
-     - top-signoff-6
-   * - Placement, macros, LVS, electrical, corners, parasitics
+     - top-signoff-7
+   * - Placement, macros, LVS, electrical, corners, parasitics, DRC
      - Pass
-     - top-signoff-6
-   * - DRC
-     - Pass, in the deck's 495 sampled windows
-     - top-signoff-6
+     - top-signoff-7
    * - Clock, constraint and exception audits
-     - Pass
-     - top-signoff-6
+     - Not ended: func and mbist at SS ended, shift was running
+     - top-signoff-7
    * - Routing, the router's own check
-     - Pass
-     - top-signoff-6
+     - Not run in the whole run
+     - top-signoff-7
    * - Levels, goals
-     - Pass
-     - top-signoff-6
+     - Not run
+     - top-signoff-7
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-6
+     - top-signoff-7
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
-     - fresh-clone-1
+     - signoff-scripts-1
    * - Floorplan and scan layout check
      - Pass
-     - fresh-clone-1
+     - signoff-scripts-1
    * - Flat timing of both levels
-     - Pass in func, mbist and shift at SS and FF, setup +6.1 ps at SS and hold +9.9 ps at FF,
+     - Pass in func, mbist and shift at SS and FF, setup +5.6 ps at SS and hold +5.3 ps at FF,
        every register clock pin timed
-     - flat-timing-6, fresh-clone-1
+     - signoff-scripts-1
    * - Slice port budgets at the top
      - Fail, 58 of 112 lines miss (see Slices inside the top)
-     - slice-budgets-3, fresh-clone-1
+     - signoff-scripts-1
+   * - Hand-off views
+     - 14 of 16 checks pass; the slice's slow and typical views ask 2.3 to 3.1 ps more setup on
+       ``acc_valid`` and ``acc_release`` than the routed slice, past the 2 ps tolerance
+     - handoff-3
 
 Flat timing counts the interface budgets from the same reference register as the top's sign-off,
 the top register nearest the mean clock arrival of the top's own registers. Counted from the mean
-over every register of the unit, which the slices' registers move about 19 ps later at SS, the data
-pin registers of the station parts behind ``op_in_data`` and ``acc_in_data`` would miss setup by
-14.9 ps (run flat-timing-5).
+over every register of the unit, which the slices' registers move later at SS (19 ps on the layout
+before, 17 ps on the final one, run signoff-scripts-1), the data pin registers of the station parts
+behind ``op_in_data`` and ``acc_in_data`` missed setup by 14.9 ps on the layout before (run
+flat-timing-5); that count was not made again.
 
 Views
 -----
@@ -129,9 +132,11 @@ top was built and timed with.
 1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
 recorded checksum of the slice's slow view that differs from the file.
 
-On the final layouts ``make handoff`` passed all 16 checks, with the Liberty arcs of the top
-within 1.30 ps of its own timing at SS, and ``make handoff-check-bad`` caught each bad input (run
-handoff-2).
+On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-3): the slice's slow
+and typical views ask 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than timing the
+routed slice gives, which is on the safe side but past the 2 ps tolerance, and every other arc,
+pin, copy and constraint check passes. On the layout before, ``make handoff`` passed all 16 and
+``make handoff-check-bad`` caught each bad input (run handoff-2).
 
 Placement and pins
 ------------------
@@ -327,9 +332,9 @@ Interface budgets
 
 Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
 ``func`` and ``mbist``. It counts from the clock arrival at a reference register, the top register
-nearest the mean clock arrival over the top's own registers. That mean is 585.6 ps at SS on the
-final layout (run flat-timing-5). Every hold budget is 0 ps. The top meets these budgets in its own
-timing with the slices' views (run top-signoff-5).
+nearest the mean clock arrival over the top's own registers. That mean is 532.6 ps at SS on the
+final layout (run signoff-scripts-1). Every hold budget is 0 ps. The top meets these budgets in its
+own timing with the slices' views (run top-signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +407,7 @@ below gives the bounds as measured.
      - 8 cycles at most
      - Ports open after 6 cycles (run bench-ready-latency)
 
-The routed netlists leave no control output unknown after reset (run top-signoff-4).
+The routed netlists leave no control output unknown after reset (run signoff-scripts-1).
 
 What the tensor array must do
 -----------------------------
@@ -461,13 +466,14 @@ supply on each rail (Operand staging unit specification, section Power).
      - Conditions
    * - Slice
      - 1%
-     - 0.82%
-     - 5.8 mV on 104.0 mW (run slice-signoff-7)
+     - 0.66%
+     - 4.6 mV on 104.7 mW (run slice-signoff-9)
    * - Top
      - 2%
      - 1.62%
      - 895 mW, each slice counted at its own 104 mW, with ideal supplies at 3,312 VDD and 2,730
-       VSS feed points under the pads (run top-signoff-5)
+       VSS feed points under the pads (run top-signoff-5; 1.63% on VDD and 1.36% on VSS on the final
+       layout, run top-signoff-7)
 
 The figures leave out any drop in the bumps and above them. The power comes from activity of the
 gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
@@ -492,8 +498,8 @@ gives what the tester needs.
    * - Numbering
      - Chains 0 to 115 belong to the top. Chain 116 + 52s + i is chain i of slice s.
    * - Longest chain
-     - Slice 255 flops, top 284 flops, against the specification's limit of 300 (run
-       top-signoff-4)
+     - Slice 263 flops, top 285 flops, against the specification's limit of 300 (run
+       signoff-scripts-1)
    * - Shift clocks
      - ``clk`` and ``reg_clk`` at 100 MHz
    * - Tester budget in shift
@@ -502,7 +508,9 @@ gives what the tester needs.
 To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at the shift rate in the
 table. A slice chain passes straight through the top between its north pin pair and the slice.
 Every chain was shifted with its expected length in the netlist simulation of the routed layouts
-(run top-signoff-4).
+(run signoff-scripts-1). In shift, ``scan_in[0]`` and ``scan_out[0]`` (the register port's chain,
+on ``reg_clk``) take the tester budget against ``reg_clk``, and the other scan pins against
+``clk``.
 
 The chain order is given by the netlists. Chain i of a level runs from ``scan_in[i]`` through the
 scan inputs of its flops to ``scan_out[i]``, in ``opstage.v`` for the top's chains and in
@@ -559,7 +567,7 @@ it, are:
      - 0 to 63
 
 A fail at address 37 of macro 5 in slice 3 sets bit 8 of the word at address 0x39 and gives 37 in
-its bits [6:0]. That is the fault planted in the netlist simulation of run top-signoff-4, which
+its bits [6:0]. That is the fault planted in the netlist simulation of run signoff-scripts-1, which
 found it there and the other 95 macros passing.
 
 .. list-table::
@@ -571,11 +579,11 @@ found it there and the other 95 macros passing.
      - Measured
    * - Cycles for one run on all 96 macros
      - 20,000
-     - 2,764 in RTL (run slice-signoff-7) and on the routed netlists (run top-signoff-4)
+     - 2,764 in RTL (run slice-signoff-9) and on the routed netlists (run signoff-scripts-1)
    * - Results checked
      - All 96
-     - All 96 in RTL (run slice-signoff-7) and on the routed netlists, with the planted fault
-       found (run top-signoff-4)
+     - All 96 in RTL (run slice-signoff-9) and on the routed netlists, with the planted fault
+       found (run signoff-scripts-1); refused commands leave them as they were (run slice-signoff-9)
 
 SRAM macros
 -----------
@@ -583,7 +591,7 @@ SRAM macros
 The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``. Their views are an
 abstract and a typical-only Liberty view, so the constraints derate their delays by 10% early and
 late and grow their setup and hold times by 10%. The GDS holds them as empty cells, and the sign-off
-DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-7), so you must merge
+DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-9), so you must merge
 the macro layouts and check them at your level.
 
 .. list-table::
@@ -606,12 +614,12 @@ the macro layouts and check them at your level.
 The following figures rest on those views and are therefore estimates:
 
 * The timing of every path into and out of a macro, which the sign-off timer marks as an estimate
-  (run slice-signoff-7), and with it the slice's setup and hold slack on those paths.
-* The setup margin of the macro address, data-in and enable inputs in ``func``, 96.4 ps at its
-  worst (write data of slice 5's accumulator buffer) against the specification's 60 ps (run
-  flat-timing-6).
-* The power of each macro, and with it the slice's 104.0 mW (run slice-signoff-7), the top's
-  895 mW and both IR drop figures (runs slice-signoff-7 and top-signoff-5).
+  (run slice-signoff-9), and with it the slice's setup and hold slack on those paths.
+* The setup margin of the macro address, data-in and enable inputs in ``func``, 98.0 ps at its
+  worst (write data of slice 7's accumulator buffer) against the specification's 60 ps (run
+  signoff-scripts-1).
+* The power of each macro, and with it the slice's 104.7 mW (run slice-signoff-9), the top's
+  power and both IR drop figures (runs slice-signoff-9 and top-signoff-7).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top
@@ -746,7 +754,7 @@ Placements
 ~~~~~~~~~~
 
 The eight slices stand in one column at the same x, unmirrored, from north to south. The origins
-are those of the final top layout (run top-signoff-4).
+are those of the final top layout (run top-signoff-7; the same as in top-signoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -794,12 +802,12 @@ Each slice also has a BIST stage beside it.
 Slice budget check
 ~~~~~~~~~~~~~~~~~~
 
-The slice is signed off against these budgets (run slice-signoff-7). The top meets timing against
-the slice's own timing views (run top-signoff-5), which give each slice pin the slice's real
+The slice is signed off against these budgets (run slice-signoff-9). The top meets timing against
+the slice's own timing views (run top-signoff-7), which give each slice pin the slice's real
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
-The slice budget check (``make slice-budgets``, run slice-budgets-3) fails on the final top. Of
+The slice budget check (``make slice-budgets``, run signoff-scripts-1) fails on the final top. Of
 the 112 lines (eight slices, fourteen groups), 54 meet their budgets and 58 miss one. It ran on
 the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The
 typical corner and the flat variant were not run on this layout. The worst margin of each group
@@ -814,66 +822,65 @@ over the eight slices and six sessions is below, and a negative margin is a miss
      - Worst hold margin (ps)
      - Lines not met
    * - ``op_*`` in
-     - -154.8 (``u_slice6`` ``op_valid``, shift SS)
-     - +19.1
-     - 8
+     - -40.9 (``u_slice1`` ``op_valid``, func SS)
+     - +20.4
+     - 6
    * - ``op_*`` out
-     - -54.4 (``u_slice1`` ``op_hold_a``, func SS)
-     - -1.6 (``u_slice2`` ``op_hold_a``, func FF)
-     - 7
+     - -44.3 (``u_slice0`` ``op_hold_a``, shift SS)
+     - +38.0
+     - 2
    * - ``sc_*`` in
-     - -103.7 (``u_slice5`` ``sc_word[51]``, shift SS)
-     - +27.7
+     - -60.9 (``u_slice6`` ``sc_word[12]``, func SS)
+     - +28.4
      - 8
    * - ``q_*`` in
-     - +70.9
-     - +41.8
+     - +94.4
+     - +42.6
      - 0
    * - ``q_*`` out
-     - -109.7 (``u_slice0`` ``q_data[53]``, func SS)
-     - -75.8 (``u_slice0`` ``q_data[5]``, func SS)
+     - -32.8 (``u_slice0`` ``q_valid``, func SS)
+     - -60.0 (``u_slice0`` ``q_data[7]``, shift SS)
      - 8
    * - ``el_*`` in
-     - +44.8
-     - +53.0
-     - 0
+     - -16.5 (``u_slice1`` ``el_hold``, func SS)
+     - +68.9
+     - 1
    * - ``el_*`` out
-     - -149.6 (``u_slice2`` ``el_scale[12]``, func SS)
-     - -75.1 (``u_slice2`` ``el_data[98]``, func SS)
+     - -126.8 (``u_slice2`` ``el_scale[22]``, shift SS)
+     - -91.6 (``u_slice0`` ``el_data[55]``, shift SS)
      - 8
    * - ``acc_*`` in
-     - -123.5 (``u_slice1`` ``acc_data[1]``, shift SS)
-     - +32.8
+     - -96.5 (``u_slice1`` ``acc_data[175]``, func SS)
+     - +23.4
      - 8
    * - ``acc_*`` out
-     - -84.4 (``u_slice1`` ``acc_hold``, func SS)
-     - -8.1 (``u_slice3`` ``acc_error``, func SS)
+     - -113.7 (``u_slice4`` ``acc_hold``, shift SS)
+     - -1.9 (``u_slice7`` ``acc_hold``, shift SS)
      - 6
    * - ``bist_*`` in
-     - +104.1
-     - +30.0
+     - +85.2
+     - +10.5
      - 0
    * - ``bist_*`` out
-     - +0.2
-     - -12.0 (``u_slice1`` ``bist_busy``, func FF)
-     - 4
+     - +77.6
+     - -41.9 (``u_slice2`` ``bist_fail_addr[4]``, shift SS)
+     - 8
    * - ``rst_n`` in
-     - +34.1
-     - +55.8
-     - 0
+     - -29.2 (``u_slice0`` ``rst_n``, func SS)
+     - +67.6
+     - 1
    * - ``scan_*`` in
-     - +50.1
-     - +19.2
-     - 0
+     - -63.4 (``u_slice7`` ``scan_in[30]``, shift SS)
+     - +3.8
+     - 1
    * - ``scan_*`` out
-     - -108.5 (``u_slice7`` ``scan_out[32]``, shift SS)
-     - +41.8
+     - -113.5 (``u_slice7`` ``scan_out[29]``, shift SS)
+     - +51.0
      - 1
 
-The worst input lines miss by as much in func as in shift (``op_valid`` into ``u_slice6`` arrives
-454.4 ps after the slice's reference register in func). The top's side of these paths is therefore
-longer than the slice was promised. The slice's own side is short enough that the paths meet as a
-whole, both in the top's timing with the views and flat (runs top-signoff-5 and flat-timing-6).
+The worst input lines miss in func as in shift. The top's side of these paths is therefore longer
+than the slice was promised. The slice's own side is short enough that the paths meet as a whole,
+both in the top's timing with the views and flat (runs top-signoff-7 and signoff-scripts-1).
 The outputs miss where the top's capturing registers stand far from the slice pin or behind delay
 cells.
 

@@ -470,6 +470,25 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 217.62 x 108.81 um
 
+   * - signoff-scripts-1
+     - both
+     - flat timing of the final layouts, every mode, with the project's other steps
+     - +5.6
+     - 0
+     - +5.3 (fast)
+     - 5 tracks
+     - 0
+     - 249.64 x 980.64 um
+   * - top-signoff-7
+     - top
+     - whole sign-off run of the final top at b7373b5: not ended (audits running), 22 checks passed, none failed
+     - +1.9
+     - 0
+     - +0.6 (fast, shift)
+     - 5 tracks
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -524,3 +543,4 @@ Records
    slice-signoff-9
    signoff-scripts-1
    handoff-3
+   top-signoff-7

@@ -23,23 +23,23 @@ opstage,timed_endpoints,218667
 opstage,wire_length_um,1.41182e+06
 opstage_slice,bench_aaaa_tile_cycles,128
 opstage_slice,bench_acc_tile_cycles,256
-opstage_slice,bench_bbb_tile_cycles,130
+opstage_slice,bench_bbb_tile_cycles,128
 opstage_slice,bench_cycles,1804
 opstage_slice,bench_mbist_cycles,2764
 opstage_slice,bench_operand_latency,12
 opstage_slice,bench_operand_latency_a,10
 opstage_slice,bench_operand_latency_b,12
 opstage_slice,bench_tile_cycles,128
-opstage_slice,cell_area_um2,8644.64
+opstage_slice,cell_area_um2,9072.74
 opstage_slice,core_area_um2,23679.2
 opstage_slice,die_area_um2,23679.2
 opstage_slice,excepted_endpoints,416
 opstage_slice,exceptions,5
-opstage_slice,hold_slack_ns,0.009753
+opstage_slice,hold_slack_ns,0.009492
 opstage_slice,max_delays_ns,10
 opstage_slice,period_ns,0.7407
-opstage_slice,power_mw,103.989
-opstage_slice,setup_slack_ns,0.041825
-opstage_slice,synth_cells,42391
-opstage_slice,timed_endpoints,83862
-opstage_slice,wire_length_um,415196
+opstage_slice,power_mw,104.672
+opstage_slice,setup_slack_ns,0.03329
+opstage_slice,synth_cells,48152
+opstage_slice,timed_endpoints,86214
+opstage_slice,wire_length_um,442213
