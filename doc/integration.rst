@@ -15,9 +15,10 @@ Sign-off status
 
 The final layouts are those that the flow of commit 8716093 builds. The slice is signed off on
 them: its whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-9, setup +33.3
-ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them yet: its whole run
-(top-signoff-7) passed every check that it ended but did not end, so its audits, the router's check
-and the level check have no result on this layout. The slice budget check fails on the final
+ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them: its whole run
+(top-signoff-7) fails the clock check, with 7 of 5,015 port registers clocked up to 51.2 ps from
+the mean against a 37.0 ps limit (the east control pin registers), and did not reach the router's
+check and the level check. The slice budget check fails on the final
 layout, and the unit is not released.
 
 .. list-table::
@@ -40,7 +41,8 @@ layout, and the unit is not released.
      - Pass
      - top-signoff-7
    * - Clock, constraint and exception audits
-     - Not ended: func and mbist at SS ended, shift was running
+     - Fail: port register skew 51.2 ps at SS against 37.0 ps (7 of 5,015); constraints and
+       exceptions pass
      - top-signoff-7
    * - Routing, the router's own check
      - Not run in the whole run

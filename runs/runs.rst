@@ -481,7 +481,7 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 249.64 x 980.64 um
    * - top-signoff-7
      - top
-     - whole sign-off run of the final top at b7373b5: not ended (audits running), 22 checks passed, none failed
+     - whole sign-off run of the final top at b7373b5: not ended; clocks fails (port register skew 51.2 ps against 37.0 ps), 25 checks passed
      - +1.9
      - 0
      - +0.6 (fast, shift)

@@ -7,10 +7,23 @@ b7373b5 on the final layouts (top DEF ``ca06e3ba...``, GDS ``ba3c1e1d...``, slic
 (signoff-scripts-1), ``make handoff`` (handoff-3), the CI steps below and ``make hold-cells`` ran
 beside it on three other pinned cores.
 
-It had not ended when the work landed, after more than four hours: the clock, constraint and
-exception audits of func and mbist at SS had ended (02:35), the shift audit at SS was still
-running, and the router's check, the level check and the goal check had not started. The run has
-no verdict. Every check that had ended passed, and none failed:
+It had not ended when the work landed, after more than four hours: the audits had ended (at
+04:27), and the router's check, the level check and the goal check had not started. The run has
+no verdict, and one check failed, the clock check:
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 24 items passed, 15326 s
+           fail port_skew/func/SS/clk: 0.051225 ns (at most 0.037035), acc_control[5]$_DFF_P_/CLK at 0.5907, mean 0.5394; 7 of 5015 port registers over
+           fail port_skew/func/TT/clk: 0.040291 ns (at most 0.037035), acc_control[5]$_DFF_P_/CLK at 0.4369, mean 0.3966; 7 of 5015 port registers over
+           fail port_skew/mbist/SS/clk: 0.051225 ns (at most 0.037035), acc_control[5]$_DFF_P_/CLK at 0.5907, mean 0.5394; 7 of 5015 port registers over
+           fail port_skew/mbist/TT/clk: 0.040291 ns (at most 0.037035), acc_control[5]$_DFF_P_/CLK at 0.4369, mean 0.3966; 7 of 5015 port registers over
+
+The east control pin registers sit beside the middle of the east edge, and the tree built at
+placement density 0.58 clocks them 51 ps after the mean of the port registers at SS on the routed
+layout; the flow checks no port register skew against the limit, and its cause in the tree was not
+looked into. The fix is a routed ECO that moves these registers' clock to an
+earlier tap, and the top's whole run again. The other checks that ended passed:
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +42,8 @@ no verdict. Every check that had ended passed, and none failed:
        (``scan_in[158]`` into ``u_slice0``); worst of the reports in the run's timing folders
    * - ir
      - Pass: 1.63% on VDD and 1.36% on VSS against 2%
+   * - exceptions, constrained, sdc
+     - Pass (3 of 3, 26 of 26, 30 of 30)
    * - frozen, rebuilt, antenna
      - Not applicable
 
