@@ -489,6 +489,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 249.64 x 980.64 um
 
+   * - handoff-3
+     - both
+     - hand-off views of the final layouts: 14 of 16 checks, the slice's slow and typical views 2.3 to 3.1 ps past the 2 ps tolerance
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
