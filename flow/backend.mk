@@ -23,7 +23,8 @@ TOP_BACKEND_ENV = $(TOP_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES)
 GRT_OVERFLOW_LEFT = 5
 
 # Stages of one level
-# Arguments: level, folder, environment variable, constraints and inputs from other levels.
+# Arguments: level, folder, environment variable, constraints, inputs from other levels and
+# the routed database that the routed timing repair starts from.
 define backend
 .PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) image-$(1)
 cts-$(1):   $(2)/cts.odb
@@ -63,12 +64,12 @@ $(2)/route.odb: $(2)/route.sum $(2)/grt.odb
 	@grep -E "^route:" $$(@D)/route.log
 
 # Routed timing repair, a scripted stage on the routed database
-$(2)/eco.sum: $(2)/route.odb FORCE
-	$$(call stamp,$(2)/route.odb $(4) flow/eco.tcl $(LAYOUT_LIBRARY_SCRIPTS) $(5),$$($(3)))
+$(2)/eco.sum: $(2)/$(6).odb FORCE
+	$$(call stamp,$(2)/$(6).odb $(4) flow/eco.tcl $(LAYOUT_LIBRARY_SCRIPTS) $(5),$$($(3)))
 
-$(2)/eco.odb: $(2)/eco.sum $(2)/route.odb
+$(2)/eco.odb: $(2)/eco.sum $(2)/$(6).odb
 	@echo "routed timing repair: $$(notdir $(2))"
-	@$$($(3)) INPUT_DB=$(2)/route.odb $$(PNR_RUN) -log $$(@D)/eco.log flow/eco.tcl > /dev/null || { tail -5 $$(@D)/eco.log; exit 1; }
+	@$$($(3)) INPUT_DB=$(2)/$(6).odb $$(PNR_RUN) -log $$(@D)/eco.log flow/eco.tcl > /dev/null || { tail -5 $$(@D)/eco.log; exit 1; }
 	@grep -E "^eco:" $$(@D)/eco.log
 
 $(2)/final.sum: $(2)/eco.odb FORCE
@@ -85,8 +86,22 @@ $(2)/route.png: $(2)/final.def flow/image.tcl
 	@echo "image: $$@"
 endef
 
-$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),))
-$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS)))
+$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),,route))
+$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS),taps))
+
+# Clock taps of the top's late port registers, a scripted stage on the routed top
+# A leaf buffer whose port registers are clocked too late after the mean is moved onto a nearby
+# net of its tree, and the routed timing repair then starts from this database.
+.PHONY: taps-top
+taps-top: $(TOP_DIR)/taps.odb
+
+$(TOP_DIR)/taps.sum: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$(TOP_DIR)/route.odb $(TOP_SDC) flow/taps.tcl $(LAYOUT_LIBRARY_SCRIPTS) $(SLICE_VIEWS),$(TOP_BACKEND_ENV))
+
+$(TOP_DIR)/taps.odb: $(TOP_DIR)/taps.sum $(TOP_DIR)/route.odb
+	@echo "clock taps: $(notdir $(TOP_DIR))"
+	@$(TOP_BACKEND_ENV) INPUT_DB=$(TOP_DIR)/route.odb $(PNR_RUN) -log $(@D)/taps.log flow/taps.tcl > /dev/null || { tail -5 $(@D)/taps.log; exit 1; }
+	@grep -E "^taps:" $(@D)/taps.log
 
 .PHONY: gds-slice gds-top views-slice backend-slice backend-top abstract-pins-bad
 gds-slice:     $(SLICE_DIR)/final.gds
