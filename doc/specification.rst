@@ -342,9 +342,13 @@ estimates.
 The clock enters at the middle of the west edge, among the handshake pins, while ``scan_en`` and
 ``scan_mode`` stay at the middle of the north edge beside the scan pins. Each slice has its clock pin at
 the middle of its north edge. The top's tree balances the station registers against the slices' port
-registers, using the clock latency in the slice views, and keeps each interface's port registers within
-30 ps of their mean arrival. ``make port-skew`` checks this on the routed top. The choice of entry is
-derived in Clock entry and hold below.
+registers, using the clock latency in the slice views. Every port register must be clocked within 5% of
+the period (37.0 ps) of the mean arrival of all of them, which sign-off's clock check judges. A scripted
+stage on the routed top (taps) moves a leaf buffer whose port registers are clocked more than 30 ps after
+that mean onto an earlier net of its own tree nearby. The project aims tighter, at 30 ps from each
+interface's own mean at both corners, which ``make port-skew`` checks on the routed top; registers behind
+a clock gate are outside the stage's reach, and the final top misses that aim (see the README). The
+choice of entry is derived in Clock entry and hold below.
 
 Inside a slice the banks are clocked about 100 ps ahead of their input registers. A macro input needs
 50 ps of hold (55 ps with the derate, 63 ps with the hold uncertainty), which a register and a collar

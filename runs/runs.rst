@@ -499,6 +499,26 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - top-clock-taps-study
+     - top
+     - taps stage on the routed top: two leaf buffers moved, sign-off's port registers at most +32.4 ps from the mean in the flow's extraction (+48.9 before)
+     - +5.9
+     - 0
+     - +5.3 (fast)
+     - 5 tracks
+     - 0
+     - 249.64 x 980.64 um
+
+   * - signoff-scripts-2
+     - both
+     - flat timing of the final layouts with the taps stage, every mode, with the project's other steps
+     - +5.7
+     - 0
+     - +5.2 (fast)
+     - 5 tracks
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -554,3 +574,5 @@ Records
    signoff-scripts-1
    handoff-3
    top-signoff-7
+   top-clock-taps-study
+   signoff-scripts-2
