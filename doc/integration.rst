@@ -55,26 +55,26 @@ layout, and the unit is not released.
      - top-signoff-7
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
-     - signoff-scripts-1
+     - signoff-scripts-2
    * - Floorplan and scan layout check
      - Pass
-     - signoff-scripts-1
+     - signoff-scripts-2
    * - Flat timing of both levels
-     - Pass in func, mbist and shift at SS and FF, setup +5.6 ps at SS and hold +5.3 ps at FF,
+     - Pass in func, mbist and shift at SS and FF, setup +5.7 ps at SS and hold +5.2 ps at FF,
        every register clock pin timed
-     - signoff-scripts-1
+     - signoff-scripts-2
    * - Slice port budgets at the top
      - Fail, 58 of 112 lines miss (see Slices inside the top)
-     - signoff-scripts-1
+     - signoff-scripts-2
    * - Hand-off views
      - 14 of 16 checks pass; the slice's slow and typical views ask 2.3 to 3.1 ps more setup on
        ``acc_valid`` and ``acc_release`` than the routed slice, past the 2 ps tolerance
-     - handoff-3
+     - handoff-4
 
 Flat timing counts the interface budgets from the same reference register as the top's sign-off,
 the top register nearest the mean clock arrival of the top's own registers. Counted from the mean
 over every register of the unit, which the slices' registers move later at SS (19 ps on the layout
-before, 17 ps on the final one, run signoff-scripts-1), the data pin registers of the station parts
+before, 17 ps on the final one, run signoff-scripts-2), the data pin registers of the station parts
 behind ``op_in_data`` and ``acc_in_data`` missed setup by 14.9 ps on the layout before (run
 flat-timing-5); that count was not made again.
 
@@ -134,7 +134,7 @@ top was built and timed with.
 1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
 recorded checksum of the slice's slow view that differs from the file.
 
-On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-3): the slice's slow
+On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-4): the slice's slow
 and typical views ask 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than timing the
 routed slice gives, which is on the safe side but past the 2 ps tolerance, and every other arc,
 pin, copy and constraint check passes. On the layout before, ``make handoff`` passed all 16 and
@@ -334,8 +334,8 @@ Interface budgets
 
 Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
 ``func`` and ``mbist``. It counts from the clock arrival at a reference register, the top register
-nearest the mean clock arrival over the top's own registers. That mean is 532.6 ps at SS on the
-final layout (run signoff-scripts-1). Every hold budget is 0 ps. The top meets these budgets in its
+nearest the mean clock arrival over the top's own registers. That mean is 532.5 ps at SS on the
+final layout (run signoff-scripts-2). Every hold budget is 0 ps. The top meets these budgets in its
 own timing with the slices' views (run top-signoff-7).
 
 .. list-table::
@@ -409,7 +409,7 @@ below gives the bounds as measured.
      - 8 cycles at most
      - Ports open after 6 cycles (run bench-ready-latency)
 
-The routed netlists leave no control output unknown after reset (run signoff-scripts-1).
+The routed netlists leave no control output unknown after reset (run signoff-scripts-2).
 
 What the tensor array must do
 -----------------------------
@@ -501,7 +501,7 @@ gives what the tester needs.
      - Chains 0 to 115 belong to the top. Chain 116 + 52s + i is chain i of slice s.
    * - Longest chain
      - Slice 263 flops, top 285 flops, against the specification's limit of 300 (run
-       signoff-scripts-1)
+       signoff-scripts-2)
    * - Shift clocks
      - ``clk`` and ``reg_clk`` at 100 MHz
    * - Tester budget in shift
@@ -510,7 +510,7 @@ gives what the tester needs.
 To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at the shift rate in the
 table. A slice chain passes straight through the top between its north pin pair and the slice.
 Every chain was shifted with its expected length in the netlist simulation of the routed layouts
-(run signoff-scripts-1). In shift, ``scan_in[0]`` and ``scan_out[0]`` (the register port's chain,
+(run signoff-scripts-2). In shift, ``scan_in[0]`` and ``scan_out[0]`` (the register port's chain,
 on ``reg_clk``) take the tester budget against ``reg_clk``, and the other scan pins against
 ``clk``.
 
@@ -569,7 +569,7 @@ it, are:
      - 0 to 63
 
 A fail at address 37 of macro 5 in slice 3 sets bit 8 of the word at address 0x39 and gives 37 in
-its bits [6:0]. That is the fault planted in the netlist simulation of run signoff-scripts-1, which
+its bits [6:0]. That is the fault planted in the netlist simulation of run signoff-scripts-2, which
 found it there and the other 95 macros passing.
 
 .. list-table::
@@ -581,11 +581,11 @@ found it there and the other 95 macros passing.
      - Measured
    * - Cycles for one run on all 96 macros
      - 20,000
-     - 2,764 in RTL (run slice-signoff-9) and on the routed netlists (run signoff-scripts-1)
+     - 2,764 in RTL (run slice-signoff-9) and on the routed netlists (run signoff-scripts-2)
    * - Results checked
      - All 96
      - All 96 in RTL (run slice-signoff-9) and on the routed netlists, with the planted fault
-       found (run signoff-scripts-1); refused commands leave them as they were (run slice-signoff-9)
+       found (run signoff-scripts-2); refused commands leave them as they were (run slice-signoff-9)
 
 SRAM macros
 -----------
@@ -619,7 +619,7 @@ The following figures rest on those views and are therefore estimates:
   (run slice-signoff-9), and with it the slice's setup and hold slack on those paths.
 * The setup margin of the macro address, data-in and enable inputs in ``func``, 98.0 ps at its
   worst (write data of slice 7's accumulator buffer) against the specification's 60 ps (run
-  signoff-scripts-1).
+  signoff-scripts-2).
 * The power of each macro, and with it the slice's 104.7 mW (run slice-signoff-9), the top's
   power and both IR drop figures (runs slice-signoff-9 and top-signoff-7).
 * The MBIST results, which come from simulation models of the two macros.
@@ -809,7 +809,7 @@ the slice's own timing views (run top-signoff-7), which give each slice pin the 
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
-The slice budget check (``make slice-budgets``, run signoff-scripts-1) fails on the final top. Of
+The slice budget check (``make slice-budgets``, run signoff-scripts-2) fails on the final top. Of
 the 112 lines (eight slices, fourteen groups), 54 meet their budgets and 58 miss one. It ran on
 the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The
 typical corner and the flat variant were not run on this layout. The worst margin of each group
@@ -844,19 +844,19 @@ over the eight slices and six sessions is below, and a negative margin is a miss
      - -60.0 (``u_slice0`` ``q_data[7]``, shift SS)
      - 8
    * - ``el_*`` in
-     - -16.5 (``u_slice1`` ``el_hold``, func SS)
+     - -16.4 (``u_slice1`` ``el_hold``, func SS)
      - +68.9
      - 1
    * - ``el_*`` out
-     - -126.8 (``u_slice2`` ``el_scale[22]``, shift SS)
+     - -127.0 (``u_slice2`` ``el_scale[22]``, shift SS)
      - -91.6 (``u_slice0`` ``el_data[55]``, shift SS)
      - 8
    * - ``acc_*`` in
-     - -96.5 (``u_slice1`` ``acc_data[175]``, func SS)
+     - -97.4 (``u_slice1`` ``acc_valid``, func SS)
      - +23.4
      - 8
    * - ``acc_*`` out
-     - -113.7 (``u_slice4`` ``acc_hold``, shift SS)
+     - -106.1 (``u_slice1`` ``acc_hold``, shift SS)
      - -1.9 (``u_slice7`` ``acc_hold``, shift SS)
      - 6
    * - ``bist_*`` in
@@ -864,20 +864,20 @@ over the eight slices and six sessions is below, and a negative margin is a miss
      - +10.5
      - 0
    * - ``bist_*`` out
-     - +77.6
+     - +77.5
      - -41.9 (``u_slice2`` ``bist_fail_addr[4]``, shift SS)
      - 8
    * - ``rst_n`` in
-     - -29.2 (``u_slice0`` ``rst_n``, func SS)
+     - -29.6 (``u_slice0`` ``rst_n``, func SS)
      - +67.6
      - 1
    * - ``scan_*`` in
-     - -63.4 (``u_slice7`` ``scan_in[30]``, shift SS)
-     - +3.8
+     - -62.9 (``u_slice7`` ``scan_in[30]``, shift SS)
+     - +4.1
      - 1
    * - ``scan_*`` out
-     - -113.5 (``u_slice7`` ``scan_out[29]``, shift SS)
-     - +51.0
+     - -113.8 (``u_slice7`` ``scan_out[29]``, shift SS)
+     - +50.7
      - 1
 
 The worst input lines miss in func as in shift. The top's side of these paths is therefore longer

@@ -519,6 +519,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - handoff-4
+     - both
+     - hand-off views of the final layouts with the taps stage: 14 of 16 checks, the top's views pass, the slice's slow and typical views as in handoff-3
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -576,3 +586,4 @@ Records
    top-signoff-7
    top-clock-taps-study
    signoff-scripts-2
+   handoff-4
