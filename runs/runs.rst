@@ -529,6 +529,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - landing-trial-10
+     - both
+     - make ci at c687511, 16 of 16 steps in 29 minutes, layouts byte for byte those of the main build
+     - +5.9
+     - 0
+     - +5.3 (fast)
+     - 5 tracks
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -587,3 +597,4 @@ Records
    top-clock-taps-study
    signoff-scripts-2
    handoff-4
+   landing-trial-10
