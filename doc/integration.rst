@@ -13,13 +13,15 @@ specification.
 Sign-off status
 ---------------
 
-The final layouts are those that the flow of commit 8716093 builds. The slice is signed off on
+The final layouts are those that the flow of commit 08a8abd builds. The slice is signed off on
 them: its whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-9, setup +33.3
 ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them: its whole run
-(top-signoff-7) fails the clock check, with 7 of 5,015 port registers clocked up to 51.2 ps from
-the mean against a 37.0 ps limit (the east control pin registers), and did not reach the router's
-check and the level check. The slice budget check fails on the final
-layout, and the unit is not released.
+(top-signoff-8) had not ended when they were handed over, and every check that had ended passed.
+The layout before failed the clock check (top-signoff-7: the east control pin registers clocked
+51.2 ps after the mean of the port registers against a 37.0 ps limit), which the top's taps stage
+mends; in top-signoff-8's own timing reports the latest port register stands 29.3 ps after the
+mean, but the clock check itself had not ended. The slice budget check fails on the final layout,
+and the unit is not released.
 
 .. list-table::
    :header-rows: 1
@@ -29,30 +31,30 @@ layout, and the unit is not released.
      - Result
      - Run
    * - Timing with the slices' views, every mode
-     - Pass, setup +1.9 ps at SS, hold +4.9 ps at FF (func, mbist) and +0.6 ps (shift)
-     - top-signoff-7
+     - Pass, setup +5.4 ps at SS, hold +1.9 ps at FF (func, mbist) and +1.2 ps (shift)
+     - top-signoff-8
    * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants
      - Pass
-     - top-signoff-7
+     - top-signoff-8
    * - Netlist simulations (24 of 24), power, grid, IR drop (1.63% on VDD, limit 2%)
      - Pass
-     - top-signoff-7
+     - top-signoff-8
    * - Placement, macros, LVS, electrical, corners, parasitics, DRC
      - Pass
-     - top-signoff-7
+     - top-signoff-8
    * - Clock, constraint and exception audits
-     - Fail: port register skew 51.2 ps at SS against 37.0 ps (7 of 5,015); constraints and
-       exceptions pass
-     - top-signoff-7
+     - Not ended (on the layout before, top-signoff-7, the clock check failed on port register
+       skew, 51.2 ps against 37.0 ps)
+     - top-signoff-8
    * - Routing, the router's own check
-     - Not run in the whole run
-     - top-signoff-7
+     - Not ended
+     - top-signoff-8
    * - Levels, goals
-     - Not run
-     - top-signoff-7
+     - Not ended
+     - top-signoff-8
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-7
+     - top-signoff-8
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
      - signoff-scripts-2
@@ -336,7 +338,7 @@ Each budget is the part of the cycle that the unit leaves to the outside path, f
 ``func`` and ``mbist``. It counts from the clock arrival at a reference register, the top register
 nearest the mean clock arrival over the top's own registers. That mean is 532.5 ps at SS on the
 final layout (run signoff-scripts-2). Every hold budget is 0 ps. The top meets these budgets in its
-own timing with the slices' views (run top-signoff-7).
+own timing with the slices' views (run top-signoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +477,7 @@ supply on each rail (Operand staging unit specification, section Power).
      - 1.62%
      - 895 mW, each slice counted at its own 104 mW, with ideal supplies at 3,312 VDD and 2,730
        VSS feed points under the pads (run top-signoff-5; 1.63% on VDD and 1.36% on VSS on the final
-       layout, run top-signoff-7)
+       layout, run top-signoff-8)
 
 The figures leave out any drop in the bumps and above them. The power comes from activity of the
 gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
@@ -621,7 +623,7 @@ The following figures rest on those views and are therefore estimates:
   worst (write data of slice 7's accumulator buffer) against the specification's 60 ps (run
   signoff-scripts-2).
 * The power of each macro, and with it the slice's 104.7 mW (run slice-signoff-9), the top's
-  power and both IR drop figures (runs slice-signoff-9 and top-signoff-7).
+  power and both IR drop figures (runs slice-signoff-9 and top-signoff-8).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top
@@ -756,7 +758,7 @@ Placements
 ~~~~~~~~~~
 
 The eight slices stand in one column at the same x, unmirrored, from north to south. The origins
-are those of the final top layout (run top-signoff-7; the same as in top-signoff-4).
+are those of the final top layout (run top-signoff-8; the same as in top-signoff-4 and top-signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +807,7 @@ Slice budget check
 ~~~~~~~~~~~~~~~~~~
 
 The slice is signed off against these budgets (run slice-signoff-9). The top meets timing against
-the slice's own timing views (run top-signoff-7), which give each slice pin the slice's real
+the slice's own timing views (run top-signoff-8), which give each slice pin the slice's real
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
@@ -882,7 +884,7 @@ over the eight slices and six sessions is below, and a negative margin is a miss
 
 The worst input lines miss in func as in shift. The top's side of these paths is therefore longer
 than the slice was promised. The slice's own side is short enough that the paths meet as a whole,
-both in the top's timing with the views and flat (runs top-signoff-7 and signoff-scripts-1).
+both in the top's timing with the views and flat (runs top-signoff-8 and signoff-scripts-2).
 The outputs miss where the top's capturing registers stand far from the slice pin or behind delay
 cells.
 
