@@ -16,11 +16,11 @@ Sign-off status
 The final layouts are those that the flow of commit 08a8abd builds. The slice is signed off on
 them: its whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-9, setup +33.3
 ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them: its whole run
-(top-signoff-8) had not ended when they were handed over, and every check that had ended passed.
-The layout before failed the clock check (top-signoff-7: the east control pin registers clocked
-51.2 ps after the mean of the port registers against a 37.0 ps limit), which the top's taps stage
-mends; in top-signoff-8's own timing reports the latest port register stands 29.3 ps after the
-mean, but the clock check itself had not ended. The slice budget check fails on the final layout,
+(top-signoff-8) had not ended when they were handed over, and every check that had ended passed,
+the clock check among them, which failed on the layout before (top-signoff-7: the east control pin
+registers clocked 51.2 ps after the mean of the port registers against a 37.0 ps limit) and which
+the top's taps stage mends. The router's check, the level check and the goal check had not ended.
+The slice budget check fails on the final layout,
 and the unit is not released.
 
 .. list-table::
@@ -43,8 +43,8 @@ and the unit is not released.
      - Pass
      - top-signoff-8
    * - Clock, constraint and exception audits
-     - Not ended (on the layout before, top-signoff-7, the clock check failed on port register
-       skew, 51.2 ps against 37.0 ps)
+     - Pass: clocks 24 of 24 items, exceptions 3 of 3, constrained 26 of 26, sdc 30 of 30 (on the
+       layout before, top-signoff-7, the clock check failed on port register skew)
      - top-signoff-8
    * - Routing, the router's own check
      - Not ended

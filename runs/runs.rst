@@ -539,6 +539,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - top-signoff-8
+     - top
+     - whole sign-off run of the final top at 08a8abd: not ended at landing; 26 checks passed, clocks among them; router's, level and goal checks not ended
+     - +5.4
+     - 0
+     - +1.2 (fast, shift)
+     - 5 tracks
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -598,3 +608,4 @@ Records
    signoff-scripts-2
    handoff-4
    landing-trial-10
+   top-signoff-8
