@@ -11,7 +11,7 @@ pinned cores.
 
 It had not ended when the work landed, after 5 hours 15 minutes, and has no verdict. Its 26 checks
 that had ended all passed, the clock check among them. The timing audits held it longest: the func
-and shift audits at SS ran from 06:19 to 08:18 and the mbist audit from 08:18 to about 10:20, one
+and shift audits at SS ran from 06:19 to 08:18 and the mbist audit from 08:18 to 10:12, one
 single-threaded session each, while the other cores stood idle. The router's check began at 10:12
 (its first strip read 48 markers, which the check judges only at its end), and the level
 and goal checks had not run.
