@@ -55,8 +55,9 @@ and goal checks had not run.
 
 The flow's own extraction read +5.9 ps of setup at SS and +5.3 ps of hold at FF on the same
 layout; sign-off reads +5.4 ps and +1.9 ps. The clock check prints no skew figure when it passes;
-the port registers' clock arrivals in the run's own timing reports put the latest, ``g_slice[0].u_east.u_element.out_data[155]``, 29.3 ps after the
-mean of 539.2 ps at SS (27.5 ps at TT), where top-signoff-7 had ``acc_control[5]`` at 51.2 ps;
-``acc_control[5]`` now stands at 530.0 ps.
+the port registers' clock arrivals in the run's own timing reports put the latest,
+``g_slice[0].u_east.u_element.out_data[155]``, 29.3 ps after the mean of 539.2 ps at SS (27.5 ps
+at TT), where top-signoff-7 had ``acc_control[5]`` at 51.2 ps; ``acc_control[5]`` now stands at
+530.0 ps.
 
 Since the run did not end, it wrote no figures to ``runs/signoff.csv``.
