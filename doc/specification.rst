@@ -103,6 +103,13 @@ the old tile, which ends at the old tile's beat 111. A group-0 write uses none o
 selects, so a plane may then be read and written in one cycle. Three tiles of one operand in a row,
 and so any number, stage at full rate.
 
+A slot therefore holds up to two tiles of its operand: the old tile, which may still have beats to
+send while the east holds it, and the new tile, whose ingress may end first. The slot control counts
+the tiles of each slot whose ingress has ended, up at a tile's last write into the slot or plane and
+down when the slot's oldest tile leaves, and the tile at the head of the egress order is ready to
+leave when its slot's count is above zero. Tiles of one slot end their ingress in the order in which
+they were taken, so a count above zero always belongs to the slot's oldest tile.
+
 Latency
 ~~~~~~~
 

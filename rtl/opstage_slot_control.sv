@@ -144,9 +144,14 @@ module opstage_slot_control (
   assign head_format = queue_format[queue_read];
   assign head_set = queue_set[queue_read];
 
-  // slots: tiles per slot and complete flags
-  logic [1:0]      a_ready;
-  logic [1:0]      b_ready;
+  // slots: tiles per slot, and of those the tiles whose ingress is complete
+  // A slot holds the tile that is leaving and the one admitted behind it, and either can be
+  // complete first while the other still waits, so completion is counted per tile: up at a
+  // tile's last write, down at the pop of the slot's oldest tile. Tiles of a slot complete in
+  // the order in which they were taken, so a count above zero means that the slot's oldest
+  // tile, the only one that the queue can name, is complete.
+  logic [1:0][1:0] a_done;
+  logic [1:0][1:0] b_done;
   logic [1:0][1:0] a_count;
   logic [1:0][1:0] b_count;
   logic            a_last_write;
@@ -154,28 +159,22 @@ module opstage_slot_control (
 
   assign a_last_write = a_write && a_write_addr == 7'd127;
   assign b_last_write = drain_valid && drain_beat == 7'd111;
-  assign head_ready = head_operand ? b_ready[head_slot] : a_ready[head_slot];
+  assign head_ready = head_operand ? b_done[head_slot] != 2'd0 : a_done[head_slot] != 2'd0;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      a_ready <= '0;
-      b_ready <= '0;
+      a_done <= '0;
+      b_done <= '0;
       a_count <= '0;
       b_count <= '0;
       next_a_slot <= 1'b0;
       next_b_slot <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (a_last_write && a_write_slot == 1'(s)) begin
-          a_ready[s] <= 1'b1;
-        end else if (pop && !head_operand && head_slot == 1'(s)) begin
-          a_ready[s] <= 1'b0;
-        end
-        if (b_last_write && drain_plane == 1'(s)) begin
-          b_ready[s] <= 1'b1;
-        end else if (pop && head_operand && head_slot == 1'(s)) begin
-          b_ready[s] <= 1'b0;
-        end
+        a_done[s] <= a_done[s] + 2'(a_last_write && a_write_slot == 1'(s))
+                     - 2'(pop && !head_operand && head_slot == 1'(s));
+        b_done[s] <= b_done[s] + 2'(b_last_write && drain_plane == 1'(s))
+                     - 2'(pop && head_operand && head_slot == 1'(s));
         a_count[s] <= a_count[s] + 2'(tile_start && !tile_operand && next_a_slot == 1'(s))
                       - 2'(pop && !head_operand && head_slot == 1'(s));
         b_count[s] <= b_count[s] + 2'(tile_start && tile_operand && next_b_slot == 1'(s))

@@ -411,10 +411,11 @@ module opstage_tb;
     return held + int'(ready_before[0]) + int'(ready_before[1]) + 1 <= places;
   endfunction
 
-  // Stop the east for 30 cycles once tail_stall_beat beats have left. The aaaa
+  // Stop the east for tail_stall_cycles cycles once tail_stall_beat beats have left. The aaaa
   // run sets it eight beats before the end of a tile whose slot the next A tile
   // waits for, so the slice forces that tile's last beat past el_hold and parks it.
   int tail_stall_beat = -1;
+  int tail_stall_cycles = 30;
   int tail_stall_left = 0;
 
   // Stops that a test sets and clears: east_stop and west_stop hold el_out_ready and
@@ -433,7 +434,7 @@ module opstage_tb;
     acc_out_ready = has_room(west_held, west_places, west_ready_before) && !refusal_pattern();
     if (east_index == tail_stall_beat) begin
       tail_stall_beat = -1;
-      tail_stall_left = 30;
+      tail_stall_left = tail_stall_cycles;
     end
     if (tail_stall_left > 0) begin
       tail_stall_left--;
@@ -723,6 +724,22 @@ module opstage_tb;
     tail_stall_beat = 117;
     start_streams();
     wait_streams(30000);
+
+    // The east stopped for 125 cycles from each of the first tile's beats 112 to 122, and for
+    // 400 cycles from its beat 117. The stop outlasts the third tile's ingress, which completes
+    // while the first tile, in the same slot, still has its last beats to send; every tile must
+    // then leave east whole once the east is ready again.
+    for (int beat = 112; beat <= 123; beat++) begin
+      power_on_reset();
+      load_case("bbb");
+      tail_stall_beat = beat == 123 ? 117 : beat;
+      tail_stall_cycles = beat == 123 ? 400 : 125;
+      $display("[%s] east stopped for %0d cycles once %0d beats have left", test_name, tail_stall_cycles,
+               tail_stall_beat);
+      start_streams();
+      wait_streams(30000);
+    end
+    tail_stall_cycles = 30;
   endtask
 
   task automatic test_latency();
