@@ -335,9 +335,9 @@ exponent of that set, so a tile that names two unwritten sets is rescaled by 1, 
 
 Freeing a set that an accumulator tile in progress still names, freeing a set whose tile has not
 finished its ingress, or naming a set before its tile's first beat is presented on ``el_out``, is a
-protocol error. Such a free may be lost, and the set then stays in use. The rows rescaled after an
-Ra set is rewritten then use the new values. A tile keeps the Rb values that it read at its first
-beat.
+protocol error. Such a free may be lost, and the set then stays in use. When the set is rewritten,
+each row of a tile that names it uses the old or the new Ra value of that row. A tile keeps the Rb
+values that it read at its first beat.
 
 Throughput and latency
 ----------------------

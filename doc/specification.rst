@@ -671,9 +671,5 @@ trees, routing, GDS and a whole sign-off run of each level) called for no RTL ch
 outlines derived in Floorplan are fixed with it. From here an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-The restaging of the top's handshakes (commit ef941f5) came first, for the setup misses of the
-top's whole run top-signoff-3 and for Design review, rows R2-1 to R2-3. It changed only the top's
-modules. Three repairs followed, each for a failing bench case: B tiles in a row that did not stage
-at one beat a cycle (commit aeb64be, slice), release-only beats that waited behind held strips and
-freed a later tile's set, and BIST commands refused with two outcomes (commit b262562, top). Both
-outlines are kept.
+Both outlines are kept: the RTL changes made since the freeze fit them, and each names its reason
+in its commit.
