@@ -27,9 +27,15 @@ read_mode_constraints func
 # 46 ps after the mean of the top's port registers at the slow corner (51 ps in sign-off), where
 # the limit is 5% of the period (37.0 ps). A leaf buffer whose port registers are clocked more than
 # LATE ps after the mean is moved onto a nearby net of the same ungated tree whose arrival brings
-# them to TARGET ps after the mean, and only its input net is routed again. Registers behind a
-# clock gate have no such net and are listed; the routed repair that follows this stage repairs
-# the hold and setup of the paths the move shifts.
+# them to TARGET ps after the mean, and only its input net is routed again. The tree builder also
+# hangs clock gates on leaf nets, as it does registers, so that the port registers behind a gate
+# come a gate and two buffers after their neighbours: on the top of the repaired slice, the east
+# part registers of slice 0 behind their queue entry gates stood 32 to 61 ps after the mean. Such
+# gates get a tap buffer one level up the tree (below). Moving them onto existing nets of the tree
+# was tried first and made them later: the gates' clock pins and wires loaded those nets and their
+# drivers' input nets, and the latest register went from +61 to +64 ps. Registers that neither move
+# reaches are listed. The routed repair that follows this stage repairs the hold and setup of the
+# paths the moves shift, clock gating checks among them.
 set late     30.0
 set target   10.0
 set tolerance 15.0
@@ -95,18 +101,28 @@ set registers [port_registers $masters]
 lassign [clock_arrival $registers slow] count mean earliest latest
 puts [format "taps: %d port registers, slow mean %.1f ps, %.1f to %.1f ps" $count $mean $earliest $latest]
 
-# Late port registers, grouped by their leaf driver
+# Port registers behind each clock gate, and late ones of the ungated tree grouped by their leaf
+# driver
 set leaves [dict create]
-set gated 0
+set gate_arrivals [dict create]
+set unmoved 0
 foreach pin $registers {
   set arrival [mid_arrival $pin]
-  if {$arrival eq "" || $arrival - $mean <= $late} {
+  if {$arrival eq ""} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  set root [tree_root [$iterm getNet]]
+  if {[string match cell:* $root]} {
+    dict lappend gate_arrivals [string range $root 5 end] $arrival
+    continue
+  }
+  if {$arrival - $mean <= $late} {
+    continue
+  }
   set driver [net_driver [$iterm getNet]]
   if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
-    incr gated
+    incr unmoved
     puts [format "taps: %s +%.1f ps behind %s, no tree buffer to move" [get_full_name $pin] \
       [expr {$arrival - $mean}] [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]]
     continue
@@ -183,6 +199,96 @@ dict for {name arrival} $leaves {
     $name [$old getName] $now [$net getName] $at $near_distance [expr {$arrival - $mean}]]
 }
 
+# Give the late clock gates a tap buffer of their own, two levels up the tree
+# A gate with a port register more than LATE ps after the mean hangs on a leaf net, and its
+# registers come a gate and one or two buffers after it. On the top of the repaired slice the tree's
+# buffers there took 80 to 90 ps each with their wires, so a buffer beside the leaf buffer, on the
+# same input net, gave the gates no earlier clock (tried: +79 ps at the latest). The gates are
+# therefore moved onto a new buffer of TAP_MASTER that the net two levels above their leaf net
+# drives, placed at the gates' centre: about one tree buffer earlier than the leaf net, with the
+# weaker master's extra delay bringing the gated registers near the mean rather than a whole level
+# before it. The leaf nets and their input nets lose load and gain none. Gates under one such net
+# share the buffer.
+set tap_master BUFx4f_ASAP7_75t_R
+set groups [dict create]
+dict for {gate_name arrivals} $gate_arrivals {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$latest - $mean <= $late} {
+    continue
+  }
+  set input [[$block findInst $gate_name] findITerm CLK]
+  set above "NULL"
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set leaf_driver [net_driver [$input getNet]]
+    if {$leaf_driver ne "NULL" && [tree_buffer [$leaf_driver getInst]]} {
+      set upper_driver [net_driver [[[$leaf_driver getInst] findITerm A] getNet]]
+      if {$upper_driver ne "NULL" && [tree_buffer [$upper_driver getInst]]} {
+        set above [[[$upper_driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  if {$above eq "NULL"} {
+    incr unmoved [llength $arrivals]
+    puts [format "taps: clock gate %s (port registers +%.1f ps) is not two tree buffers below a net" $gate_name [expr {$latest - $mean}]]
+    continue
+  }
+  dict lappend groups [$above getName] [list $gate_name [expr {$latest - $mean}] [mid_arrival [get_pins $gate_name/CLK]]]
+}
+
+set gates_moved 0
+set tap_buffers 0
+set tap_gates [dict create]
+set master [[ord::get_db] findMaster $tap_master]
+dict for {above members} $groups {
+  set sx 0
+  set sy 0
+  foreach member $members {
+    lassign [[$block findInst [lindex $member 0]] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $members]
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  # Stand beside the net's input pin nearest to the gates, so that the net gains only a stub
+  # and the long wire to the gates hangs on the new buffer
+  set near_distance 1e9
+  foreach iterm [[$block findNet $above] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $near_distance} {
+        set near_distance $d
+        set bx $x
+        set by $y
+      }
+    }
+  }
+  set buffer_name clkbuf_taps_$tap_buffers
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_taps_$tap_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $above]
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set input [[$block findInst [lindex $member 0]] findITerm CLK]
+    $input disconnect
+    $input connect $net
+    dict lappend tap_gates $buffer_name [lindex $member 0]
+    incr gates_moved
+  }
+  incr tap_buffers
+  puts [format "taps: %s (%s) on %s for %d clock gates, clocked at %.1f to %.1f ps with port registers up to +%.1f ps before" \
+    $buffer_name $tap_master $above $count [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] \
+    [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]] [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]]
+}
+if {$tap_buffers > 0} {
+  global_connect
+}
+incr moved $gates_moved
+
 set drc_report $out/taps_drc.rpt
 file delete -force $drc_report
 if {$moved > 0} {
@@ -196,8 +302,27 @@ read_mode_constraints func
 
 # Report the result
 lassign [clock_arrival $registers slow] count mean earliest latest
-puts [format "taps: after the moves, slow mean %.1f ps, %.1f to %.1f ps (%+.1f ps at the latest), %d leaf buffers moved, %d registers behind gates" \
-  $mean $earliest $latest [expr {$latest - $mean}] $moved $gated]
+puts [format "taps: after the moves, slow mean %.1f ps, %.1f to %.1f ps (%+.1f ps at the latest), %d leaf buffers moved, %d clock gates on %d tap buffers, %d late registers left unmoved" \
+  $mean $earliest $latest [expr {$latest - $mean}] [expr {$moved - $gates_moved}] $gates_moved $tap_buffers $unmoved]
+dict for {buffer_name gate_names} $tap_gates {
+  set clocked {}
+  set times {}
+  foreach gate_name $gate_names {
+    lappend clocked [mid_arrival [get_pins $gate_name/CLK]]
+    lappend times {*}[dict get $gate_arrivals $gate_name]
+  }
+  set pins {}
+  foreach pin $registers {
+    set root [tree_root [[sta::sta_to_db_pin $pin] getNet]]
+    if {[string range $root 5 end] in $gate_names} {
+      lappend pins $pin
+    }
+  }
+  lassign [clock_arrival $pins slow] gated_count gated_mean gated_earliest gated_latest
+  puts [format "taps: %s gates clocked at %.1f to %.1f ps, their %d port registers %+.1f to %+.1f ps from the mean" \
+    $buffer_name [tcl::mathfunc::min {*}$clocked] [tcl::mathfunc::max {*}$clocked] $gated_count \
+    [expr {$gated_earliest - $mean}] [expr {$gated_latest - $mean}]]
+}
 set violations [router_violations $drc_report]
 puts "taps: $violations router violations"
 foreach corner {slow fast} {
