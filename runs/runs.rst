@@ -549,6 +549,26 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 249.64 x 980.64 um
 
+   * - slice-signoff-10
+     - slice
+     - whole sign-off run of the slice with the per-tile slot count at 485b0ba: SIGNOFF PASS, 28 checks
+     - +43.5
+     - 0
+     - +10.3 (fast)
+     - not read
+     - 0 (DRC pass)
+     - 217.62 x 108.81 um
+
+   * - top-gate-taps-study
+     - top
+     - taps stage on the top of the new slice: late clock gates on a BUFx4f two tree levels up, then the routed repair
+     - +9.2
+     - 0
+     - +5.1 (fast)
+     - 4 tracks
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -609,3 +629,5 @@ Records
    handoff-4
    landing-trial-10
    top-signoff-8
+   slice-signoff-10
+   top-gate-taps-study

@@ -30,16 +30,16 @@ opstage_slice,bench_operand_latency,12
 opstage_slice,bench_operand_latency_a,10
 opstage_slice,bench_operand_latency_b,12
 opstage_slice,bench_tile_cycles,128
-opstage_slice,cell_area_um2,9072.74
+opstage_slice,cell_area_um2,9133.57
 opstage_slice,core_area_um2,23679.2
 opstage_slice,die_area_um2,23679.2
 opstage_slice,excepted_endpoints,416
 opstage_slice,exceptions,5
-opstage_slice,hold_slack_ns,0.009492
+opstage_slice,hold_slack_ns,0.010252
 opstage_slice,max_delays_ns,10
 opstage_slice,period_ns,0.7407
-opstage_slice,power_mw,104.672
-opstage_slice,setup_slack_ns,0.03329
-opstage_slice,synth_cells,48152
-opstage_slice,timed_endpoints,86214
-opstage_slice,wire_length_um,442213
+opstage_slice,power_mw,105.413
+opstage_slice,setup_slack_ns,0.043516
+opstage_slice,synth_cells,48471
+opstage_slice,timed_endpoints,86238
+opstage_slice,wire_length_um,450149
