@@ -484,7 +484,8 @@ ratio. The twelve macros cover 6,724 um2 (ten of 16.72 x 21.6 um and two of 33.2
 first synthesis gave 6,946 um2 of cells, and the swap to scan flops adds 967 um2, so the slice needs
 (6,946 + 967 + 6,724) / 0.62 = 23,608 um2. At 2:1 in whole rows of 0.27 um that is 217.62 x
 108.81 um (61.8% utilization). The outline is fixed with the RTL (see RTL freeze), and the Makefile gives its height, since the
-cells of the repaired RTL (7,328 um2) would give a larger one; they fill it to 63.5%.
+cells of the RTL as it stands (7,357 um2, with 995 um2 more as scan flops) would give a larger one;
+they fill it to 63.7% at the floorplan.
 
 Macros stand in columns of at most four, and every pin edge faces a channel of logic that uses it.
 The columns keep the plan's order, and the three logic columns share the width left by the macros
