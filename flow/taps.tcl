@@ -199,17 +199,20 @@ dict for {name arrival} $leaves {
     $name [$old getName] $now [$net getName] $at $near_distance [expr {$arrival - $mean}]]
 }
 
-# Give the late clock gates a tap buffer of their own, two levels up the tree
+# Give the late clock gates a tap of their own, two levels up the tree
 # A gate with a port register more than LATE ps after the mean hangs on a leaf net, and its
 # registers come a gate and one or two buffers after it. On the top of the repaired slice the tree's
 # buffers there took 80 to 90 ps each with their wires, so a buffer beside the leaf buffer, on the
-# same input net, gave the gates no earlier clock (tried: +79 ps at the latest). The gates are
-# therefore moved onto a new buffer of TAP_MASTER that the net two levels above their leaf net
-# drives, placed at the gates' centre: about one tree buffer earlier than the leaf net, with the
-# weaker master's extra delay bringing the gated registers near the mean rather than a whole level
-# before it. The leaf nets and their input nets lose load and gain none. Gates under one such net
-# share the buffer.
-set tap_master BUFx4f_ASAP7_75t_R
+# same input net, gave the gates no earlier clock (tried: +79 ps at the latest), and the net two
+# levels above the leaf net runs 60 um from the gates, so that a buffer at the gates loaded that
+# net with the wire (the rest of its subtree came later, +44.6 ps) and one beside the net drove the
+# wire and the gates with too slow an edge (226 ps at their clock pins at SS, against the 200 ps
+# limit). The gates therefore get two new buffers: FEED_MASTER beside the net's input pin nearest
+# to them, which gives the net only a stub, and DRIVE_MASTER at the gates' centre, which the feed
+# drives over the wire and which drives the gates. The leaf nets and their input nets lose load and
+# gain none. Gates under one such net share the tap.
+set feed_master  BUFx12f_ASAP7_75t_R
+set drive_master BUFx12f_ASAP7_75t_R
 set groups [dict create]
 dict for {gate_name arrivals} $gate_arrivals {
   set latest [tcl::mathfunc::max {*}$arrivals]
@@ -238,7 +241,7 @@ dict for {gate_name arrivals} $gate_arrivals {
 set gates_moved 0
 set tap_buffers 0
 set tap_gates [dict create]
-set master [[ord::get_db] findMaster $tap_master]
+set tap_undo [dict create]
 dict for {above members} $groups {
   set sx 0
   set sy 0
@@ -250,8 +253,6 @@ dict for {above members} $groups {
   set count [llength $members]
   set cx [expr {$sx / $count}]
   set cy [expr {$sy / $count}]
-  # Stand beside the net's input pin nearest to the gates, so that the net gains only a stub
-  # and the long wire to the gates hangs on the new buffer
   set near_distance 1e9
   foreach iterm [[$block findNet $above] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -259,29 +260,42 @@ dict for {above members} $groups {
       set d [expr {abs($x - $cx) + abs($y - $cy)}]
       if {$d < $near_distance} {
         set near_distance $d
-        set bx $x
-        set by $y
+        set fx $x
+        set fy $y
       }
     }
   }
-  set buffer_name clkbuf_taps_$tap_buffers
-  set buffer [odb::dbInst_create $block $master $buffer_name]
-  $buffer setLocation $bx $by
+  set index $tap_buffers
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_master] clkbuf_taps_feed_$index]
+  $feed setLocation $fx $fy
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block clknet_taps_feed_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [$block findNet $above]
+  [$feed findITerm Y] connect $feed_net
+  set buffer_name clkbuf_taps_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $drive_master] $buffer_name]
+  $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_taps_$tap_buffers]
+  set net [odb::dbNet_create $block clknet_taps_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $above]
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
+  set originals {}
   foreach member $members {
     set input [[$block findInst [lindex $member 0]] findITerm CLK]
+    lappend originals [list [lindex $member 0] [[$input getNet] getName]]
     $input disconnect
     $input connect $net
     dict lappend tap_gates $buffer_name [lindex $member 0]
     incr gates_moved
   }
+  dict set tap_undo $buffer_name [list $feed $feed_net $buffer $net $originals \
+    [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]]
   incr tap_buffers
-  puts [format "taps: %s (%s) on %s for %d clock gates, clocked at %.1f to %.1f ps with port registers up to +%.1f ps before" \
-    $buffer_name $tap_master $above $count [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] \
+  puts [format "taps: %s (%s, fed by %s %.0f um away) on %s for %d clock gates, clocked at %.1f to %.1f ps with port registers up to +%.1f ps before" \
+    $buffer_name $drive_master $feed_master [expr {$near_distance / double($dbu)}] $above $count \
+    [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] \
     [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]] [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]]
 }
 if {$tap_buffers > 0} {
@@ -300,17 +314,12 @@ if {$moved > 0} {
 global_route -end_incremental
 read_mode_constraints func
 
-# Report the result
-lassign [clock_arrival $registers slow] count mean earliest latest
-puts [format "taps: after the moves, slow mean %.1f ps, %.1f to %.1f ps (%+.1f ps at the latest), %d leaf buffers moved, %d clock gates on %d tap buffers, %d late registers left unmoved" \
-  $mean $earliest $latest [expr {$latest - $mean}] [expr {$moved - $gates_moved}] $gates_moved $tap_buffers $unmoved]
-dict for {buffer_name gate_names} $tap_gates {
-  set clocked {}
-  set times {}
-  foreach gate_name $gate_names {
-    lappend clocked [mid_arrival [get_pins $gate_name/CLK]]
-    lappend times {*}[dict get $gate_arrivals $gate_name]
-  }
+# Measure each tap, and take off a tap that does not bring its gates' port registers nearer
+# the mean by 5 ps or that takes them more than LATE ps before it
+# The gates then go back to the nets they came from, and only those nets are routed again.
+proc measure_tap {buffer_name gate_names mean} {
+  global registers
+  set clocked [lmap gate_name $gate_names {mid_arrival [get_pins $gate_name/CLK]}]
   set pins {}
   foreach pin $registers {
     set root [tree_root [[sta::sta_to_db_pin $pin] getNet]]
@@ -318,11 +327,56 @@ dict for {buffer_name gate_names} $tap_gates {
       lappend pins $pin
     }
   }
-  lassign [clock_arrival $pins slow] gated_count gated_mean gated_earliest gated_latest
-  puts [format "taps: %s gates clocked at %.1f to %.1f ps, their %d port registers %+.1f to %+.1f ps from the mean" \
-    $buffer_name [tcl::mathfunc::min {*}$clocked] [tcl::mathfunc::max {*}$clocked] $gated_count \
-    [expr {$gated_earliest - $mean}] [expr {$gated_latest - $mean}]]
+  lassign [clock_arrival $pins slow] count - earliest latest
+  set slews {}
+  foreach pin [list "[string map {clkbuf_taps_ clkbuf_taps_feed_} $buffer_name]/A" $buffer_name/A \
+                 {*}[lmap gate_name $gate_names {string cat $gate_name /CLK}]] {
+    lappend slews [format %.1f [get_property [get_pins $pin] slew_max]]
+  }
+  return [list [tcl::mathfunc::min {*}$clocked] [tcl::mathfunc::max {*}$clocked] $count \
+    [expr {$earliest - $mean}] [expr {$latest - $mean}] [tcl::mathfunc::max {*}$slews]]
 }
+
+lassign [clock_arrival $registers slow] count mean
+set undone 0
+dict for {buffer_name gate_names} $tap_gates {
+  lassign [measure_tap $buffer_name $gate_names $mean] first last gated_count gated_earliest gated_latest slew
+  lassign [dict get $tap_undo $buffer_name] feed feed_net buffer net originals before
+  set keep [expr {$gated_latest <= $before - 5.0 && $gated_earliest >= -$late}]
+  puts [format "taps: %s gates clocked at %.1f to %.1f ps, their %d port registers %+.1f to %+.1f ps from the mean (latest %+.1f ps before), slew at most %.1f ps at SS: %s" \
+    $buffer_name $first $last $gated_count $gated_earliest $gated_latest $before $slew [expr {$keep ? "kept" : "taken off"}]]
+  if {!$keep} {
+    if {$undone == 0} {
+      layout_open_edits
+    }
+    foreach original $originals {
+      lassign $original gate_name net_name
+      set input [[$block findInst $gate_name] findITerm CLK]
+      $input disconnect
+      $input connect [$block findNet $net_name]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+    dict unset tap_gates $buffer_name
+    incr gates_moved -[llength $gate_names]
+    incr moved -[llength $gate_names]
+    incr tap_buffers -1
+    incr unmoved $gated_count
+    incr undone
+  }
+}
+if {$undone > 0} {
+  layout_route_edits $drc_report $::env(TOP_LAYER)
+  global_route -end_incremental
+  read_mode_constraints func
+}
+
+# Report the result
+lassign [clock_arrival $registers slow] count mean earliest latest
+puts [format "taps: after the moves, slow mean %.1f ps, %.1f to %.1f ps (%+.1f ps at the latest), %d leaf buffers moved, %d clock gates on %d taps, %d taken off, %d late registers left unmoved" \
+  $mean $earliest $latest [expr {$latest - $mean}] [expr {$moved - $gates_moved}] $gates_moved $tap_buffers $undone $unmoved]
 set violations [router_violations $drc_report]
 puts "taps: $violations router violations"
 foreach corner {slow fast} {
