@@ -13,15 +13,14 @@ specification.
 Sign-off status
 ---------------
 
-The final layouts are those that the flow of commit 08a8abd builds. The slice is signed off on
-them: its whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-9, setup +33.3
-ps at SS and hold +9.5 ps at FF in every mode). The top is not signed off on them: its whole run
-(top-signoff-8) had not ended when they were handed over, and every check that had ended passed,
-the clock check among them, which failed on the layout before (top-signoff-7: the east control pin
-registers clocked 51.2 ps after the mean of the port registers against a 37.0 ps limit) and which
-the top's taps stage mends. The router's check, the level check and the goal check had not ended.
-The slice budget check fails on the final layout,
-and the unit is not released.
+The final layouts are those that the flow of commit e658d43 builds (slice DEF ``c02512b9...``, top
+DEF ``67e4d62c...``). The slice is signed off on them: its whole sign-off run ended with SIGNOFF PASS
+on 28 checks (run slice-signoff-10, setup +43.5 ps at SS and hold +10.3 ps at FF in every mode). The
+top is not signed off. Its whole run on the layout of commit 548df1d, whose taps stage hung ten
+clock gates on one weak buffer, failed its electrical check on those gates' clock pins (run
+top-signoff-9); the final top differs from that layout in those taps and in the routed repair after
+them, and was judged by sign-off only in the checks that the change could move (run
+top-taps-trial). Its whole run is still to be made. The unit is not released.
 
 .. list-table::
    :header-rows: 1
@@ -30,53 +29,55 @@ and the unit is not released.
    * - Check
      - Result
      - Run
-   * - Timing with the slices' views, every mode
-     - Pass, setup +5.4 ps at SS, hold +1.9 ps at FF (func, mbist) and +1.2 ps (shift)
-     - top-signoff-8
-   * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants
-     - Pass
-     - top-signoff-8
-   * - Netlist simulations (24 of 24), power, grid, IR drop (1.63% on VDD, limit 2%)
-     - Pass
-     - top-signoff-8
-   * - Placement, macros, LVS, electrical, corners, parasitics, DRC
-     - Pass
-     - top-signoff-8
-   * - Clock, constraint and exception audits
-     - Pass: clocks 24 of 24 items, exceptions 3 of 3, constrained 26 of 26, sdc 30 of 30 (on the
-       layout before, top-signoff-7, the clock check failed on port register skew)
-     - top-signoff-8
-   * - Routing, the router's own check
-     - Not ended
-     - top-signoff-8
-   * - Levels, goals
-     - Not ended
-     - top-signoff-8
+   * - Electrical, slack and clock checks of sign-off on the final top
+     - Pass in electrical (19 of 19 items) and slack (setup +3.2 ps at SS, hold +1.6 ps at FF in
+       every mode); the clock check had not ended
+     - top-taps-trial
+   * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants,
+       netlist simulations (24 of 24), placement, macros, LVS, DRC, power, parasitics, corners,
+       timing with the slices' views
+     - Pass on the layout of commit 548df1d (setup +1.5 ps at SS, hold +4.1 ps at FF)
+     - top-signoff-9
+   * - Electrical
+     - Fail on the layout of commit 548df1d: ten clock gate clock pins at 225.7 ps at SS against
+       200 ps
+     - top-signoff-9
+   * - Routing (the router's own check), clock, constraint and exception audits, IR drop, levels,
+       goals
+     - Not ended on these layouts; on the layout before the audits and IR drop passed (1.63% on
+       VDD, limit 2%) and the others had not ended
+     - top-signoff-9, top-signoff-8
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-8
+     - top-signoff-9
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
-     - signoff-scripts-2
-   * - Floorplan and scan layout check
-     - Pass
-     - signoff-scripts-2
+     - signoff-scripts-3
+   * - Port register skew, each interface within 30 ps of its own mean at SS and FF
+     - Pass, at most 22.0 ps (``el_out`` at FF)
+     - signoff-scripts-3
    * - Flat timing of both levels
-     - Pass in func, mbist and shift at SS and FF, setup +5.7 ps at SS and hold +5.2 ps at FF,
+     - Pass in func, mbist and shift at SS and FF, setup +8.7 ps at SS and hold +5.1 ps at FF,
        every register clock pin timed
-     - signoff-scripts-2
+     - signoff-scripts-3
    * - Slice port budgets at the top
-     - Fail, 58 of 112 lines miss (see Slices inside the top)
+     - Not measured on the final layouts; on the layout before 58 of 112 lines missed (see Slices
+       inside the top)
      - signoff-scripts-2
    * - Hand-off views
-     - 14 of 16 checks pass; the slice's slow and typical views ask 2.3 to 3.1 ps more setup on
-       ``acc_valid`` and ``acc_release`` than the routed slice, past the 2 ps tolerance
+     - Not made on the final layouts; on the layout before 14 of 16 checks passed, the slice's slow
+       and typical views asking 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than
+       the routed slice, past the 2 ps tolerance
      - handoff-4
+
+Figures in the sections below that name a run on the layouts before (slice-signoff-9,
+top-signoff-8, signoff-scripts-2, handoff-4) were not measured again on the final layouts, unless
+they name a later run.
 
 Flat timing counts the interface budgets from the same reference register as the top's sign-off,
 the top register nearest the mean clock arrival of the top's own registers. Counted from the mean
 over every register of the unit, which the slices' registers move later at SS (19 ps on the layout
-before, 17 ps on the final one, run signoff-scripts-2), the data pin registers of the station parts
+before last, 17 ps on the layout before, run signoff-scripts-2), the data pin registers of the station parts
 behind ``op_in_data`` and ``acc_in_data`` missed setup by 14.9 ps on the layout before (run
 flat-timing-5); that count was not made again.
 
@@ -336,9 +337,9 @@ Interface budgets
 
 Each budget is the part of the cycle that the unit leaves to the outside path, for setup, in
 ``func`` and ``mbist``. It counts from the clock arrival at a reference register, the top register
-nearest the mean clock arrival over the top's own registers. That mean is 532.5 ps at SS on the
-final layout (run signoff-scripts-2). Every hold budget is 0 ps. The top meets these budgets in its
-own timing with the slices' views (run top-signoff-8).
+nearest the mean clock arrival over the top's own registers. That register stands at 529.0 ps at SS
+on the final layout (run signoff-scripts-3). Every hold budget is 0 ps. The top meets these budgets
+in its own timing with the slices' views (run top-taps-trial).
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +412,7 @@ below gives the bounds as measured.
      - 8 cycles at most
      - Ports open after 6 cycles (run bench-ready-latency)
 
-The routed netlists leave no control output unknown after reset (run signoff-scripts-2).
+The routed netlists leave no control output unknown after reset (run signoff-scripts-3).
 
 What the tensor array must do
 -----------------------------
@@ -471,7 +472,7 @@ supply on each rail (Operand staging unit specification, section Power).
    * - Slice
      - 1%
      - 0.66%
-     - 4.6 mV on 104.7 mW (run slice-signoff-9)
+     - 6.0 mV on 105.4 mW (run slice-signoff-10)
    * - Top
      - 2%
      - 1.62%
@@ -512,7 +513,7 @@ gives what the tester needs.
 To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at the shift rate in the
 table. A slice chain passes straight through the top between its north pin pair and the slice.
 Every chain was shifted with its expected length in the netlist simulation of the routed layouts
-(run signoff-scripts-2). In shift, ``scan_in[0]`` and ``scan_out[0]`` (the register port's chain,
+(run signoff-scripts-3). In shift, ``scan_in[0]`` and ``scan_out[0]`` (the register port's chain,
 on ``reg_clk``) take the tester budget against ``reg_clk``, and the other scan pins against
 ``clk``.
 
@@ -571,7 +572,7 @@ it, are:
      - 0 to 63
 
 A fail at address 37 of macro 5 in slice 3 sets bit 8 of the word at address 0x39 and gives 37 in
-its bits [6:0]. That is the fault planted in the netlist simulation of run signoff-scripts-2, which
+its bits [6:0]. That is the fault planted in the netlist simulation of run signoff-scripts-3, which
 found it there and the other 95 macros passing.
 
 .. list-table::
@@ -583,11 +584,11 @@ found it there and the other 95 macros passing.
      - Measured
    * - Cycles for one run on all 96 macros
      - 20,000
-     - 2,764 in RTL (run slice-signoff-9) and on the routed netlists (run signoff-scripts-2)
+     - 2,764 in RTL (run slice-signoff-10) and on the routed netlists (run signoff-scripts-3)
    * - Results checked
      - All 96
-     - All 96 in RTL (run slice-signoff-9) and on the routed netlists, with the planted fault
-       found (run signoff-scripts-2); refused commands leave them as they were (run slice-signoff-9)
+     - All 96 in RTL (run slice-signoff-10) and on the routed netlists, with the planted fault
+       found (run signoff-scripts-3); refused commands leave them as they were (run slice-signoff-10)
 
 SRAM macros
 -----------
@@ -595,7 +596,7 @@ SRAM macros
 The SRAM macros are the kit's ``fakeram7_128x64`` and ``fakeram7_64x256``. Their views are an
 abstract and a typical-only Liberty view, so the constraints derate their delays by 10% early and
 late and grow their setup and hold times by 10%. The GDS holds them as empty cells, and the sign-off
-DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-9), so you must merge
+DRC and LVS took them as black boxes with their LEF pins (run slice-signoff-10), so you must merge
 the macro layouts and check them at your level.
 
 .. list-table::
@@ -618,12 +619,11 @@ the macro layouts and check them at your level.
 The following figures rest on those views and are therefore estimates:
 
 * The timing of every path into and out of a macro, which the sign-off timer marks as an estimate
-  (run slice-signoff-9), and with it the slice's setup and hold slack on those paths.
-* The setup margin of the macro address, data-in and enable inputs in ``func``, 98.0 ps at its
-  worst (write data of slice 7's accumulator buffer) against the specification's 60 ps (run
-  signoff-scripts-2).
-* The power of each macro, and with it the slice's 104.7 mW (run slice-signoff-9), the top's
-  power and both IR drop figures (runs slice-signoff-9 and top-signoff-8).
+  (run slice-signoff-10), and with it the slice's setup and hold slack on those paths.
+* The setup margin of the macro address, data-in and enable inputs in ``func``, 103.9 ps at its
+  worst (write data) against the specification's 60 ps (run signoff-scripts-3).
+* The power of each macro, and with it the slice's 105.4 mW (run slice-signoff-10), the top's
+  power and both IR drop figures (runs slice-signoff-10 and top-signoff-8).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top
@@ -806,12 +806,13 @@ Each slice also has a BIST stage beside it.
 Slice budget check
 ~~~~~~~~~~~~~~~~~~
 
-The slice is signed off against these budgets (run slice-signoff-9). The top meets timing against
+The slice is signed off against these budgets (run slice-signoff-10). The top meets timing against
 the slice's own timing views (run top-signoff-8), which give each slice pin the slice's real
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
-The slice budget check (``make slice-budgets``, run signoff-scripts-2) fails on the final top. Of
+The slice budget check (``make slice-budgets``, run signoff-scripts-2) failed on the layout before,
+and was not run on the final one. Of
 the 112 lines (eight slices, fourteen groups), 54 meet their budgets and 58 miss one. It ran on
 the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The
 typical corner and the flat variant were not run on this layout. The worst margin of each group

@@ -569,6 +569,46 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - top-signoff-9
+     - top
+     - whole sign-off run of the top at 548df1d: electrical fails (226 ps edge at ten gate clock pins), stopped after 20 checks passed
+     - +1.5
+     - 0
+     - +4.1 (fast)
+     - 4 tracks
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
+   * - top-taps-trial
+     - top
+     - final top (e658d43): sign-off's electrical and slack checks pass; clocks not ended
+     - +3.2
+     - 0
+     - +1.6 (fast)
+     - 4 tracks
+     - 0
+     - 249.64 x 980.64 um
+
+   * - signoff-scripts-3
+     - both
+     - flat timing of the final layouts, every mode, with the netlist simulations, port skew and hold cell count
+     - +8.7
+     - 0
+     - +5.1 (fast)
+     - 4 tracks
+     - 0
+     - 249.64 x 980.64 um
+
+   * - landing-trial-11
+     - both
+     - make ci at e658d43, 16 of 16 steps in 48 minutes, layouts byte for byte the final ones
+     - +8.7
+     - 0
+     - +5.1 (fast)
+     - 4 tracks
+     - 0
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -631,3 +671,7 @@ Records
    top-signoff-8
    slice-signoff-10
    top-gate-taps-study
+   top-signoff-9
+   top-taps-trial
+   signoff-scripts-3
+   landing-trial-11
