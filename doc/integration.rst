@@ -65,10 +65,10 @@ top-taps-trial). Its whole run is still to be made. The unit is not released.
        inside the top)
      - signoff-scripts-2
    * - Hand-off views
-     - Not made on the final layouts; on the layout before 14 of 16 checks passed, the slice's slow
-       and typical views asking 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than
-       the routed slice, past the 2 ps tolerance
-     - handoff-4
+     - 14 of 16 checks pass; the slice's slow and typical views are 2.3 to 2.9 ps past the 2 ps
+       tolerance on two arcs each, asking more setup than the routed slice (on the layout before
+       the same two checks failed on ``acc_valid`` and ``acc_release``)
+     - handoff-5
 
 Figures in the sections below that name a run on the layouts before (slice-signoff-9,
 top-signoff-8, signoff-scripts-2, handoff-4) were not measured again on the final layouts, unless
@@ -137,7 +137,8 @@ top was built and timed with.
 1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
 recorded checksum of the slice's slow view that differs from the file.
 
-On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-4): the slice's slow
+On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-5; 2.3 to 2.9 ps past
+the tolerance on two arcs of each of the two views). On the layout before (run handoff-4) the slice's slow
 and typical views ask 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than timing the
 routed slice gives, which is on the safe side but past the 2 ps tolerance, and every other arc,
 pin, copy and constraint check passes. On the layout before, ``make handoff`` passed all 16 and

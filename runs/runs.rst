@@ -609,6 +609,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0
      - 249.64 x 980.64 um
 
+   * - handoff-5
+     - both
+     - hand-off views of the final layouts: 14 of 16 checks, the slice's slow and typical views 2.3 to 2.9 ps past the 2 ps tolerance
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -675,3 +685,4 @@ Records
    top-taps-trial
    signoff-scripts-3
    landing-trial-11
+   handoff-5

@@ -29,4 +29,5 @@ nets. The routed repair ended at +8.7 ps setup (SS) and +5.1 ps hold (FF), 0 rou
        (``g_slice[0].u_east.u_accum_queue.g_entry[2].value[251]``, behind a gate that the taps
        stage clocks earlier), +5,766 ps setup in shift at FF; read from the run's timing reports
    * - clocks
-     - CLOCKS_RESULT
+     - Not ended: it waits on the timing audits, two of which (func and mbist at SS, one thread
+       each) had run from 19:14 when the run was stopped at 20:18 for landing
