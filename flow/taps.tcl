@@ -238,6 +238,19 @@ dict for {gate_name arrivals} $gate_arrivals {
   dict lappend groups [$above getName] [list $gate_name [expr {$latest - $mean}] [mid_arrival [get_pins $gate_name/CLK]]]
 }
 
+# Add a placed clock buffer fed from a net, and return it with the new net that it drives
+proc add_tap_buffer {master name net_name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
 set gates_moved 0
 set tap_buffers 0
 set tap_gates [dict create]
@@ -266,21 +279,10 @@ dict for {above members} $groups {
     }
   }
   set index $tap_buffers
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_master] clkbuf_taps_feed_$index]
-  $feed setLocation $fx $fy
-  $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block clknet_taps_feed_$index]
-  $feed_net setSigType CLOCK
-  [$feed findITerm A] connect [$block findNet $above]
-  [$feed findITerm Y] connect $feed_net
+  lassign [add_tap_buffer $feed_master clkbuf_taps_feed_$index clknet_taps_feed_$index \
+    [$block findNet $above] $fx $fy] feed feed_net
   set buffer_name clkbuf_taps_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $drive_master] $buffer_name]
-  $buffer setLocation $cx $cy
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_taps_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
+  lassign [add_tap_buffer $drive_master $buffer_name clknet_taps_$index $feed_net $cx $cy] buffer net
   set originals {}
   foreach member $members {
     set input [[$block findInst [lindex $member 0]] findITerm CLK]
@@ -317,7 +319,7 @@ read_mode_constraints func
 # Measure each tap, and take off a tap that does not bring its gates' port registers nearer
 # the mean by 5 ps or that takes them more than LATE ps before it
 # The gates then go back to the nets they came from, and only those nets are routed again.
-proc measure_tap {buffer_name gate_names mean} {
+proc measure_tap {feed_name buffer_name gate_names mean} {
   global registers
   set clocked [lmap gate_name $gate_names {mid_arrival [get_pins $gate_name/CLK]}]
   set pins {}
@@ -329,7 +331,7 @@ proc measure_tap {buffer_name gate_names mean} {
   }
   lassign [clock_arrival $pins slow] count - earliest latest
   set slews {}
-  foreach pin [list "[string map {clkbuf_taps_ clkbuf_taps_feed_} $buffer_name]/A" $buffer_name/A \
+  foreach pin [list $feed_name/A $buffer_name/A \
                  {*}[lmap gate_name $gate_names {string cat $gate_name /CLK}]] {
     lappend slews [format %.1f [get_property [get_pins $pin] slew_max]]
   }
@@ -340,8 +342,8 @@ proc measure_tap {buffer_name gate_names mean} {
 lassign [clock_arrival $registers slow] count mean
 set undone 0
 dict for {buffer_name gate_names} $tap_gates {
-  lassign [measure_tap $buffer_name $gate_names $mean] first last gated_count gated_earliest gated_latest slew
   lassign [dict get $tap_undo $buffer_name] feed feed_net buffer net originals before
+  lassign [measure_tap [$feed getName] $buffer_name $gate_names $mean] first last gated_count gated_earliest gated_latest slew
   set keep [expr {$gated_latest <= $before - 5.0 && $gated_earliest >= -$late}]
   puts [format "taps: %s gates clocked at %.1f to %.1f ps, their %d port registers %+.1f to %+.1f ps from the mean (latest %+.1f ps before), slew at most %.1f ps at SS: %s" \
     $buffer_name $first $last $gated_count $gated_earliest $gated_latest $before $slew [expr {$keep ? "kept" : "taken off"}]]
