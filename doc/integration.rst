@@ -61,9 +61,8 @@ top-taps-trial). Its whole run is still to be made. The unit is not released.
        every register clock pin timed
      - signoff-scripts-3
    * - Slice port budgets at the top
-     - Not measured on the final layouts; on the layout before 58 of 112 lines missed (see Slices
-       inside the top)
-     - signoff-scripts-2
+     - Fail: 57 of 112 lines miss on the final layouts (see Slices inside the top)
+     - slice-budgets-4
    * - Hand-off views
      - 14 of 16 checks pass; the slice's slow and typical views are 2.3 to 2.9 ps past the 2 ps
        tolerance on two arcs each, asking more setup than the routed slice (on the layout before
@@ -808,16 +807,16 @@ Slice budget check
 ~~~~~~~~~~~~~~~~~~
 
 The slice is signed off against these budgets (run slice-signoff-10). The top meets timing against
-the slice's own timing views (run top-signoff-8), which give each slice pin the slice's real
+the slice's own timing views (run top-taps-trial), which give each slice pin the slice's real
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
-The slice budget check (``make slice-budgets``, run signoff-scripts-2) failed on the layout before,
-and was not run on the final one. Of
-the 112 lines (eight slices, fourteen groups), 54 meet their budgets and 58 miss one. It ran on
-the views in func, mbist and shift at SS and FF, with every slice pin timed in every session. The
-typical corner and the flat variant were not run on this layout. The worst margin of each group
-over the eight slices and six sessions is below, and a negative margin is a miss.
+The slice budget check (``make slice-budgets``, run slice-budgets-4) fails on the final layouts.
+Of the 112 lines (eight slices, fourteen groups), 55 meet their budgets and 57 miss one (54 and 58
+on the layout before). It ran on the views in func, mbist and shift at SS and FF, with every slice
+pin timed in every session. The typical corner and the flat variant were not run on this layout.
+The worst margin of each group over the eight slices and six sessions is below, and a negative
+margin is a miss.
 
 .. list-table::
    :header-rows: 1
@@ -828,65 +827,65 @@ over the eight slices and six sessions is below, and a negative margin is a miss
      - Worst hold margin (ps)
      - Lines not met
    * - ``op_*`` in
-     - -40.9 (``u_slice1`` ``op_valid``, func SS)
-     - +20.4
-     - 6
-   * - ``op_*`` out
-     - -44.3 (``u_slice0`` ``op_hold_a``, shift SS)
-     - +38.0
-     - 2
-   * - ``sc_*`` in
-     - -60.9 (``u_slice6`` ``sc_word[12]``, func SS)
-     - +28.4
+     - -64.4 (``u_slice1`` ``op_valid``, func SS)
+     - +19.3
      - 8
+   * - ``op_*`` out
+     - -71.2 (``u_slice7`` ``op_hold_a``, shift SS)
+     - +30.4
+     - 4
+   * - ``sc_*`` in
+     - -74.6 (``u_slice7`` ``sc_word[50]``, func SS)
+     - +20.1
+     - 7
    * - ``q_*`` in
-     - +94.4
-     - +42.6
+     - +70.4
+     - +35.3
      - 0
    * - ``q_*`` out
-     - -32.8 (``u_slice0`` ``q_valid``, func SS)
-     - -60.0 (``u_slice0`` ``q_data[7]``, shift SS)
+     - -97.9 (``u_slice2`` ``q_valid``, shift SS)
+     - -84.1 (``u_slice7`` ``q_data[21]``, shift SS)
      - 8
    * - ``el_*`` in
-     - -16.4 (``u_slice1`` ``el_hold``, func SS)
-     - +68.9
-     - 1
+     - +11.0
+     - +59.3
+     - 0
    * - ``el_*`` out
-     - -127.0 (``u_slice2`` ``el_scale[22]``, shift SS)
-     - -91.6 (``u_slice0`` ``el_data[55]``, shift SS)
+     - -150.6 (``u_slice1`` ``el_scale[13]``, shift SS)
+     - -94.7 (``u_slice1`` ``el_data[69]``, shift SS)
      - 8
    * - ``acc_*`` in
-     - -97.4 (``u_slice1`` ``acc_valid``, func SS)
-     - +23.4
+     - -138.9 (``u_slice3`` ``acc_data[23]``, func SS)
+     - +29.9
      - 8
    * - ``acc_*`` out
-     - -106.1 (``u_slice1`` ``acc_hold``, shift SS)
-     - -1.9 (``u_slice7`` ``acc_hold``, shift SS)
+     - -115.9 (``u_slice1`` ``acc_hold``, shift SS)
+     - -28.8 (``u_slice3`` ``acc_hold``, shift FF)
      - 6
    * - ``bist_*`` in
-     - +85.2
-     - +10.5
-     - 0
+     - -34.3 (``u_slice7`` ``bist_start``, func SS)
+     - +18.7
+     - 1
    * - ``bist_*`` out
-     - +77.5
-     - -41.9 (``u_slice2`` ``bist_fail_addr[4]``, shift SS)
-     - 8
+     - -136.4 (``u_slice0`` ``bist_refused``, shift SS)
+     - -56.8 (``u_slice6`` ``bist_fail_addr[0]``, shift SS)
+     - 4
    * - ``rst_n`` in
-     - -29.6 (``u_slice0`` ``rst_n``, func SS)
-     - +67.6
-     - 1
+     - +33.7
+     - +54.7
+     - 0
    * - ``scan_*`` in
-     - -62.9 (``u_slice7`` ``scan_in[30]``, shift SS)
-     - +4.1
-     - 1
+     - -365.7 (``u_slice7`` ``scan_in[40]``, shift SS)
+     - +3.0
+     - 2
    * - ``scan_*`` out
-     - -113.8 (``u_slice7`` ``scan_out[29]``, shift SS)
-     - +50.7
+     - -338.0 (``u_slice7`` ``scan_out[35]``, shift SS)
+     - +55.3
      - 1
 
 The worst input lines miss in func as in shift. The top's side of these paths is therefore longer
 than the slice was promised. The slice's own side is short enough that the paths meet as a whole,
-both in the top's timing with the views and flat (runs top-signoff-8 and signoff-scripts-2).
+both in the top's timing with the views and flat (runs top-taps-trial and signoff-scripts-3).
 The outputs miss where the top's capturing registers stand far from the slice pin or behind delay
 cells.
 

@@ -619,6 +619,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - slice-budgets-4
+     - top
+     - slice port budgets on the final layouts, views
+     - -365.7 (budget, scan in shift); -150.6 outside scan
+     - 57 of 112 lines miss
+     - -94.7 (budget)
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -686,3 +696,4 @@ Records
    signoff-scripts-3
    landing-trial-11
    handoff-5
+   slice-budgets-4
