@@ -100,7 +100,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum $(SLICE_DIR)/synth.v
 
 # Slice placement
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS),$(SLICE_PNR_ENV))
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) flow/place.tcl flow/scan.tcl $(LAYOUT_LIBRARY_SCRIPTS),$(SLICE_PNR_ENV))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum $(SLICE_DIR)/floorplan.odb
 	@echo "placement: $(SLICE)"
@@ -140,7 +140,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum $(TOP_DIR)/synth.v | $(SLICE_
 	@grep -E "^(floorplan|scan):" $(@D)/floorplan.log
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl flow/libraries.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS),$(TOP_PNR_ENV))
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) flow/place.tcl flow/scan.tcl $(LAYOUT_LIBRARY_SCRIPTS),$(TOP_PNR_ENV))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum $(TOP_DIR)/floorplan.odb
 	@echo "placement: $(TOP)"

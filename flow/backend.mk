@@ -8,8 +8,8 @@ PYTHON_EXE  ?= python3
 # Macro masters without a layout in the kit, left as empty cells in the GDS
 GDS_ALLOW_EMPTY = fake.*
 
-# Scripts that every layout stage sources
-LAYOUT_LIBRARY_SCRIPTS = flow/libraries.tcl flow/clocks.tcl flow/routing.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS)
+# Scripts that the layout stages from placement on source
+LAYOUT_LIBRARY_SCRIPTS = flow/stage.tcl flow/libraries.tcl flow/clocks.tcl flow/routing.tcl flow/modes.tcl flow/broadcast.tcl $(LAYOUT_HOOKS)
 
 SLICE_BACKEND_ENV = $(SLICE_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES)
 

@@ -1,4 +1,4 @@
-# Clock arrival reports
+# Clock arrival reports and clock buffers
 
 # Report the clock arrival at a group of pins
 # Each pin's arrival is the middle of its early and late arrival, as the port budgets count it.
@@ -48,4 +48,17 @@ proc port_registers {{masters {}}} {
     }
   }
   return $registers
+}
+
+# Add a placed clock buffer fed from a net, and return it with the new net that it drives
+proc add_clock_buffer {master name net_name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
 }

@@ -1,46 +1,16 @@
 # Clock tree
 
-set design  $::env(DESIGN)
-set out     $::env(OUT_DIR)
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/stage.tcl
 
-# Read libraries at the slow and fast corners
-source $::env(FLOW_DIR)/libraries.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(FLOW_DIR)/modes.tcl
-source $::env(FLOW_DIR)/broadcast.tcl
-read_abstracts
-read_timing_views {slow fast}
-read_db $::env(PLACE_DB)
-read_sdc $::env(SDC)
-
-# Set wire values and derates
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use $::env(PNR_DONT_USE)
+# Read the slow and fast corners, the placement and the constraints, and estimate wires
+open_stage {slow fast} $::env(PLACE_DB) $::env(SDC)
+estimate_wires -layers {M2 M3 M4 M5 M6}
 
 # Repair every path that can meet, also while some cannot
 layout_repair_settings
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-source $::env(FLOW_DIR)/clocks.tcl
-
-# Add a placed clock buffer fed from a net, and return it with the new net that it drives
-proc add_clock_buffer {master name net_name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return [list $buffer $net]
-}
 
 # Take the macro clock pins off the clock net
 # The tree builder would give the SRAMs a tree of their own, balanced by their insertion delay

@@ -1,23 +1,9 @@
 # Routed timing repair
 
-set design  $::env(DESIGN)
-set out     $::env(OUT_DIR)
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/stage.tcl
 
-# Read libraries at the slow and fast corners
-source $::env(FLOW_DIR)/libraries.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(FLOW_DIR)/routing.tcl
-source $::env(FLOW_DIR)/modes.tcl
-source $::env(FLOW_DIR)/broadcast.tcl
-read_abstracts
-read_timing_views {slow fast}
-read_db $::env(INPUT_DB)
-
-# Set wire values and layers
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use $::env(PNR_DONT_USE)
+# Read the slow and fast corners and the routed database
+open_stage {slow fast} $::env(INPUT_DB)
 layout_repair_settings
 
 # Repair hold and setup on extracted wires
@@ -70,17 +56,5 @@ if {$design eq "opstage"} {
   read_mode_constraints func
 }
 
-# Count what the router left
-set violations [router_violations $drc_report]
-puts "eco: $violations router violations"
-foreach corner {slow fast} {
-  puts [format "eco: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-}
-
-# Keep a failed repair apart, so that make never takes it for a finished stage
-if {$violations > 0} {
-  write_db $out/eco_failed.odb
-  error "eco: $violations router violations left, see $drc_report"
-}
-write_db $out/eco.odb
+# Count what the router left, and write the repaired database
+finish_routed_stage eco $drc_report

@@ -1,35 +1,20 @@
 # Placement
 
-set design  $::env(DESIGN)
-set out     $::env(OUT_DIR)
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/stage.tcl
 
-# Read libraries and the floorplan
-source $::env(FLOW_DIR)/libraries.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(FLOW_DIR)/modes.tcl
-source $::env(FLOW_DIR)/broadcast.tcl
-read_abstracts
-read_timing_views slow
-read_db $::env(FLOORPLAN_DB)
-read_sdc $::env(SDC)
-
-# Set wire values and derates
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# Read the slow corner, the floorplan and the constraints
+open_stage slow $::env(FLOORPLAN_DB) $::env(SDC)
 
 # Estimate signal wires on the layers that the router will use
 # A slice routes signals on M2 to M6 (M1 holds only pins and rails). At the top the long
 # nets run over the slices, which fill M1 to M6, so they can only take M7.
 if {$design eq "opstage_slice"} {
-  set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+  estimate_wires -layers {M2 M3 M4 M5 M6}
 } else {
-  set_wire_rc -signal -layer M7
+  estimate_wires -layer M7
 }
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_dont_use $::env(PNR_DONT_USE)
 
 # Repair every path that can meet, also while some cannot
 layout_repair_settings

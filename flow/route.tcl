@@ -1,26 +1,11 @@
 # Routing
 
-set design  $::env(DESIGN)
-set out     $::env(OUT_DIR)
-set step    $::env(ROUTE_STEP)
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/stage.tcl
+set step $::env(ROUTE_STEP)
 
-# Read libraries at the slow and fast corners
-source $::env(FLOW_DIR)/libraries.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(FLOW_DIR)/routing.tcl
-source $::env(FLOW_DIR)/modes.tcl
-source $::env(FLOW_DIR)/broadcast.tcl
-read_abstracts
-read_timing_views {slow fast}
-read_db $::env(INPUT_DB)
-
-# Set wire values and layers
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use $::env(PNR_DONT_USE)
+# Read the slow and fast corners and the stage's database, and estimate wires
+open_stage {slow fast} $::env(INPUT_DB)
+estimate_wires -layers {M2 M3 M4 M5 M6}
 
 # Repair every path that can meet, also while some cannot
 layout_repair_settings

@@ -1,22 +1,9 @@
 # Clock taps of late port registers, a scripted stage on the routed top
 
-set design  $::env(DESIGN)
-set out     $::env(OUT_DIR)
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/stage.tcl
 
-# Read libraries at the slow and fast corners
-source $::env(FLOW_DIR)/libraries.tcl
-source $::env(LAYOUT_HOOKS)
-source $::env(FLOW_DIR)/routing.tcl
-source $::env(FLOW_DIR)/modes.tcl
-source $::env(FLOW_DIR)/clocks.tcl
-read_abstracts
-read_timing_views {slow fast}
-read_db $::env(INPUT_DB)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use $::env(PNR_DONT_USE)
+# Read the slow and fast corners and the routed database
+open_stage {slow fast} $::env(INPUT_DB)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_mode_constraints func
 
@@ -238,19 +225,6 @@ dict for {gate_name arrivals} $gate_arrivals {
   dict lappend groups [$above getName] [list $gate_name [expr {$latest - $mean}] [mid_arrival [get_pins $gate_name/CLK]]]
 }
 
-# Add a placed clock buffer fed from a net, and return it with the new net that it drives
-proc add_tap_buffer {master name net_name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  return [list $buffer $net]
-}
-
 set gates_moved 0
 set tap_buffers 0
 set tap_gates [dict create]
@@ -279,10 +253,10 @@ dict for {above members} $groups {
     }
   }
   set index $tap_buffers
-  lassign [add_tap_buffer $feed_master clkbuf_taps_feed_$index clknet_taps_feed_$index \
+  lassign [add_clock_buffer $feed_master clkbuf_taps_feed_$index clknet_taps_feed_$index \
     [$block findNet $above] $fx $fy] feed feed_net
   set buffer_name clkbuf_taps_$index
-  lassign [add_tap_buffer $drive_master $buffer_name clknet_taps_$index $feed_net $cx $cy] buffer net
+  lassign [add_clock_buffer $drive_master $buffer_name clknet_taps_$index $feed_net $cx $cy] buffer net
   set originals {}
   foreach member $members {
     set input [[$block findInst [lindex $member 0]] findITerm CLK]
@@ -379,14 +353,4 @@ if {$undone > 0} {
 lassign [clock_arrival $registers slow] count mean earliest latest
 puts [format "taps: after the moves, slow mean %.1f ps, %.1f to %.1f ps (%+.1f ps at the latest), %d leaf buffers moved, %d clock gates on %d taps, %d taken off, %d late registers left unmoved" \
   $mean $earliest $latest [expr {$latest - $mean}] [expr {$moved - $gates_moved}] $gates_moved $tap_buffers $undone $unmoved]
-set violations [router_violations $drc_report]
-puts "taps: $violations router violations"
-foreach corner {slow fast} {
-  puts [format "taps: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-}
-if {$violations > 0} {
-  write_db $out/taps_failed.odb
-  error "taps: $violations router violations left, see $drc_report"
-}
-write_db $out/taps.odb
+finish_routed_stage taps $drc_report
