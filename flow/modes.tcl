@@ -79,6 +79,25 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# The delay cells on the setup paths within a margin at the slow corner
+# Returns a dictionary from each endpoint to the names of the delay cells whose input its worst
+# path passes, in path order, over at most count paths. The repair names its delay cells hold*.
+proc setup_path_hold_cells {setup_margin count} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 -slack_max $setup_margin] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      dict lappend ends $end [get_full_name $inst]
+    }
+  }
+  return $ends
+}
+
 # Take out the hold cells that failing setup paths carry beyond their hold need
 # Setup repair keeps the delay cells that an earlier hold repair put in, even where the clock
 # tree has since moved the launch later: on the restaged top the registers that drive slice
@@ -89,17 +108,11 @@ proc repair_hold {margin} {
 proc drop_spare_hold_cells {setup_margin margin} {
   set mode $::constraint_mode
   set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
-    set end [get_property $path_end endpoint]
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set output [get_pins -of_objects $inst -filter "direction==output"]
+  dict for {end names} [setup_path_hold_cells $setup_margin 5000] {
+    foreach name $names {
+      set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
       if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]] == 1} {
-        dict lappend cells [get_full_name $end] [get_full_name $inst]
+        dict lappend cells $end $name
       }
     }
   }
@@ -176,16 +189,10 @@ proc drop_spare_hold_cells {setup_margin margin} {
 proc shrink_spare_hold_cells {setup_margin margin} {
   set mode $::constraint_mode
   set ends [dict create]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
-    set end [get_full_name [get_property $path_end endpoint]]
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq "" || ![string match hold* [get_full_name $inst]] || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      if {[regexp {^HB([234])xp67_ASAP7_75t_(.*)$} [get_property $inst ref_name] -> size vt]} {
-        dict lappend ends $end [list [get_full_name $inst] $size $vt]
+  dict for {end names} [setup_path_hold_cells $setup_margin 500] {
+    foreach name $names {
+      if {[regexp {^HB([234])xp67_ASAP7_75t_(.*)$} [get_property [get_cells $name] ref_name] -> size vt]} {
+        dict lappend ends $end [list $name $size $vt]
       }
     }
   }

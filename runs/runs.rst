@@ -629,6 +629,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - flow-rewrite-1
+     - both
+     - rewritten layout scripts rebuilt from placement twice: every report line and the DEFs, GDS and views the same
+     - not timed (same layouts)
+     - not timed
+     - not timed
+     - not read
+     - 0 (router)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -697,3 +707,4 @@ Records
    landing-trial-11
    handoff-5
    slice-budgets-4
+   flow-rewrite-1
