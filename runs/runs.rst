@@ -639,6 +639,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (router)
      - 249.64 x 980.64 um
 
+   * - landing-trial-12
+     - both
+     - make ci at 71e1c9b (rewritten layout scripts), 16 of 16 steps in 42 minutes, layouts byte for byte the final ones
+     - not timed (same layouts)
+     - not timed
+     - not timed
+     - not read
+     - 0 (router)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -708,3 +718,4 @@ Records
    handoff-5
    slice-budgets-4
    flow-rewrite-1
+   landing-trial-12
