@@ -13,14 +13,12 @@ specification.
 Sign-off status
 ---------------
 
-The final layouts are those that the flow of commit e658d43 builds (slice DEF ``c02512b9...``, top
-DEF ``67e4d62c...``). The slice is signed off on them: its whole sign-off run ended with SIGNOFF PASS
-on 28 checks (run slice-signoff-10, setup +43.5 ps at SS and hold +10.3 ps at FF in every mode). The
-top is not signed off. Its whole run on the layout of commit 548df1d, whose taps stage hung ten
-clock gates on one weak buffer, failed its electrical check on those gates' clock pins (run
-top-signoff-9); the final top differs from that layout in those taps and in the routed repair after
-them, and was judged by sign-off only in the checks that the change could move (run
-top-taps-trial). Its whole run is still to be made. The unit is not released.
+The final layouts are those that the flow of commit e658d43 builds, and later commits build byte for
+byte too (slice DEF ``c02512b9...``, top DEF ``67e4d62c...``). The slice is signed off on them: its
+whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-10, setup +43.5 ps at
+SS and hold +10.3 ps at FF in every mode). The top is not signed off. Its whole run on the final
+layout passed the 22 checks that ended and was stopped before its timing audits, its routing check
+and its level and goal checks had ended (run top-signoff-10). The unit is not released.
 
 .. list-table::
    :header-rows: 1
@@ -29,27 +27,19 @@ top-taps-trial). Its whole run is still to be made. The unit is not released.
    * - Check
      - Result
      - Run
-   * - Electrical, slack and clock checks of sign-off on the final top
-     - Pass in electrical (19 of 19 items) and slack (setup +3.2 ps at SS, hold +1.6 ps at FF in
-       every mode); the clock check had not ended
-     - top-taps-trial
-   * - Lock, size, design, structure, bench, coverage, equivalence, RTL, crossings, mutants,
-       netlist simulations (24 of 24), placement, macros, LVS, DRC, power, parasitics, corners,
-       timing with the slices' views
-     - Pass on the layout of commit 548df1d (setup +1.5 ps at SS, hold +4.1 ps at FF)
-     - top-signoff-9
-   * - Electrical
-     - Fail on the layout of commit 548df1d: ten clock gate clock pins at 225.7 ps at SS against
-       200 ps
-     - top-signoff-9
-   * - Routing (the router's own check), clock, constraint and exception audits, IR drop, levels,
+   * - Lock, size, design, structure, bench (16 of 16), coverage, equivalence, RTL, crossings,
+       grid, netlist simulations (24 of 24), mutants, LVS, macros, power, DRC, parasitics,
+       electrical, timing with the slices' views, corners, IR drop
+     - Pass on the final top: setup +3.2 ps at SS, hold +1.6 ps at FF; IR drop 1.64% on VDD and
+       1.41% on VSS (limit 2%)
+     - top-signoff-10
+   * - Routing (the router's own check), clock, constraint, exception and SDC audits, levels,
        goals
-     - Not ended on these layouts; on the layout before the audits and IR drop passed (1.63% on
-       VDD, limit 2%) and the others had not ended
-     - top-signoff-9, top-signoff-8
+     - Not ended on the final top: the run was stopped while its mbist timing audit ran
+     - top-signoff-10
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-9
+     - top-signoff-10
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
      - signoff-scripts-3
@@ -471,14 +461,14 @@ supply on each rail (Operand staging unit specification, section Power).
      - Conditions
    * - Slice
      - 1%
-     - 0.66%
+     - 0.86%
      - 6.0 mV on 105.4 mW (run slice-signoff-10)
    * - Top
      - 2%
-     - 1.62%
-     - 895 mW, each slice counted at its own 104 mW, with ideal supplies at 3,312 VDD and 2,730
-       VSS feed points under the pads (run top-signoff-5; 1.63% on VDD and 1.36% on VSS on the final
-       layout, run top-signoff-8)
+     - 1.64%
+     - 909 mW (the total of the IR drop run), each slice counted at its own 105.4 mW, with ideal
+       supplies at 3,312 VDD and 2,730 VSS feed points under the pads; 1.64% on VDD and 1.41% on
+       VSS (run top-signoff-10)
 
 The figures leave out any drop in the bumps and above them. The power comes from activity of the
 gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
@@ -623,7 +613,7 @@ The following figures rest on those views and are therefore estimates:
 * The setup margin of the macro address, data-in and enable inputs in ``func``, 103.9 ps at its
   worst (write data) against the specification's 60 ps (run signoff-scripts-3).
 * The power of each macro, and with it the slice's 105.4 mW (run slice-signoff-10), the top's
-  power and both IR drop figures (runs slice-signoff-10 and top-signoff-8).
+  power and both IR drop figures (runs slice-signoff-10 and top-signoff-10).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top

@@ -649,6 +649,26 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (router)
      - 249.64 x 980.64 um
 
+   * - top-signoff-10
+     - top
+     - whole sign-off run of the final top: the 22 checks that ended passed, stopped after 4 h 53 min with the mbist audit, routing, level and goal checks not ended
+     - +3.2
+     - 0
+     - +1.6 (fast)
+     - 4 tracks
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
+   * - top-fill-study
+     - top
+     - filler count and database size: decap-first fill takes the top from 1,136,973 components to 338,991 and its database from 535.6 to 349.8 MB (not routed)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -719,3 +739,5 @@ Records
    slice-budgets-4
    flow-rewrite-1
    landing-trial-12
+   top-signoff-10
+   top-fill-study
