@@ -28,21 +28,24 @@ Probe of the shared walk
 
 On the final top the routed repair's two delay cell steps find no path within their 5 ps of
 setup at the point where they run (``hold: 0 delay cells taken off 0 paths``), so the rebuild
-alone does not exercise the rewritten walk. ``runs/flow-rewrite-1.tcl`` opens the top's taps
-stage database as the routed repair does and builds, for the margins given, the dictionaries
-that both steps start from, by the loops before the rewrite and from the shared walk, and stops
-with an error if any pair differs or if no margin reaches a delay cell. It ran in a laypnr
-session with the routed repair's settings (``PROBE_MARGINS`` set, four threads):
+alone does not exercise the rewritten walk. ``runs/flow-rewrite-1.tcl`` opens the top's taps stage
+database as the routed repair does, reads ``flow/modes.tcl`` as it stood at commit b68260f (from
+git) and as it stands now, each into a namespace of its own, and runs both versions of
+``drop_spare_hold_cells`` and ``shrink_spare_hold_cells`` with a hold margin of 20 ps for each
+setup margin given. The edits that they ask for are recorded instead of made, so that both
+versions see the same layout, and the probe stops with an error if the two versions ask for
+different edits or print different lines, or if no margin leads to an edit. It ran in a session of
+the layout tool with the routed repair's settings (``PROBE_MARGINS`` set, four threads):
 
 .. code-block:: text
 
-   probe: drop_cells within 30 ps: 63 endpoints, 279 delay cells before; the same after
-   probe: shrink_ends within 30 ps: 62 endpoints, 205 delay cells before; the same after
-   probe: drop_cells within 60 ps: 181 endpoints, 719 delay cells before; the same after
-   probe: shrink_ends within 60 ps: 158 endpoints, 438 delay cells before; the same after
-   probe: every dictionary the same
+   hold: 175 delay cells taken off 63 paths within 30 ps of setup
+   hold: 205 delay cells made one size smaller on 62 paths within 30 ps of setup
+   hold: 400 delay cells taken off 181 paths within 60 ps of setup
+   hold: 438 delay cells made one size smaller on 158 paths within 60 ps of setup
+   probe: every run the same
 
-Within 5 ps it found 29 endpoints and 137 and 103 delay cells, the same both ways. Two bad inputs
-were seen to fail: margins of -1,000 ps, which reach no delay cell ("probe: no margin reached a
-delay cell"), and a copy of the flow whose shared walk asks for a hundredth of the paths ("probe:
-2 dictionaries differ"). The probe is not part of ``make`` or CI.
+Each ``hold:`` line was printed the same by both versions, and every edit asked for was the same.
+Two bad inputs were seen to fail: margins of -1,000 ps, which lead to no edit ("probe: no margin
+led to an edit"), and a copy of the flow whose shared walk asks for a hundredth of the paths
+("probe: 2 runs differ"). The probe is not part of ``make`` or CI.

@@ -25,7 +25,7 @@ filler sizes.
 Measurement
 -----------
 
-A scratch laypnr session read the top's routed repair database (``eco.odb``, the finish stage's
+A scratch session of the layout tool read the top's routed repair database (``eco.odb``, the finish stage's
 input) and ran ``filler_placement`` in two ways, writing a database and a DEF each:
 
 .. list-table::
