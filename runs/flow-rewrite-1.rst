@@ -1,7 +1,7 @@
 flow-rewrite-1
 ==============
 
-Checks that the rewrites of the layout scripts in commits 92e7e3d and the one that records this run
+Checks that the rewrites of the layout scripts in commits 92e7e3d and 71e1c9b
 build the same layouts. The first shares the stages' opening (``flow/stage.tcl``), the tree stage's
 clock buffer procedure (``flow/clocks.tcl``) and the routed stages' end (``finish_routed_stage``
 in ``flow/routing.tcl``); the second gives the routed repair's two delay cell steps one walk of
