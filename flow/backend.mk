@@ -18,13 +18,25 @@ SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_DIR)/$(SLICE)_$(corner)
 TOP_BACKEND_ENV = $(TOP_PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES) HARD_BLOCKS=$(SLICE) \
   BLOCK_LATENCY_SLOW=$(SLICE_DIR)/$(SLICE)_slow.latency BLOCK_LATENCY_FAST=$(SLICE_DIR)/$(SLICE)_fast.latency
 
+# Fill cells of each level, in the order in which the finish stage tries them
+# The top fills its station strips and channels with decap cells first and plain fillers in
+# what is left: plain fillers alone made 981,878 of its 1,136,973 components and a sign-off
+# database too large for the sign-off command to run its three timing audits side by side
+# (top-fill-study). The decap cells are placed after routing, so the finish stage then runs the
+# router over the whole level, which mends the few spacing faults to their metal. The slice
+# keeps plain fillers, the layout that its sign-off judged.
+PLAIN_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+DECAP_FILL_CELLS = $(foreach size,10 6 4 2 1,$(foreach vt,L R SL,DECAPx$(size)_ASAP7_75t_$(vt)))
+SLICE_FILL_CELLS = $(PLAIN_FILL_CELLS)
+TOP_FILL_CELLS   = $(DECAP_FILL_CELLS) $(PLAIN_FILL_CELLS)
+
 # Overflowed global-route tracks that the detailed router may take over
 # It must still finish with no violation, which stays the gate of a routed level.
 GRT_OVERFLOW_LEFT = 5
 
 # Stages of one level
-# Arguments: level, folder, environment variable, constraints, inputs from other levels and
-# the routed database that the routed timing repair starts from.
+# Arguments: level, folder, environment variable, constraints, inputs from other levels, the
+# routed database that the routed timing repair starts from and the level's fill cells.
 define backend
 .PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) image-$(1)
 cts-$(1):   $(2)/cts.odb
@@ -73,11 +85,11 @@ $(2)/eco.odb: $(2)/eco.sum $(2)/$(6).odb
 	@grep -E "^eco:" $$(@D)/eco.log
 
 $(2)/final.sum: $(2)/eco.odb FORCE
-	$$(call stamp,$(2)/eco.odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)))
+	$$(call stamp,$(2)/eco.odb $(4) flow/route.tcl $(LAYOUT_LIBRARY_SCRIPTS),$$($(3)) FILL_CELLS="$$($(7))")
 
 $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/final.sum $(2)/eco.odb
 	@echo "finishing: $$(notdir $(2))"
-	@$$($(3)) ROUTE_STEP=finish INPUT_DB=$(2)/eco.odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
+	@$$($(3)) FILL_CELLS="$$($(7))" ROUTE_STEP=finish INPUT_DB=$(2)/eco.odb $$(PNR_RUN) -log $$(@D)/final.log flow/route.tcl > /dev/null || { tail -5 $$(@D)/final.log; exit 1; }
 	@grep -E "^route:" $$(@D)/final.log
 
 # Picture of the routed level
@@ -86,8 +98,8 @@ $(2)/route.png: $(2)/final.def flow/image.tcl
 	@echo "image: $$@"
 endef
 
-$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),,route))
-$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS),taps))
+$(eval $(call backend,slice,$(SLICE_DIR),SLICE_BACKEND_ENV,$(SLICE_SDC),,route,SLICE_FILL_CELLS))
+$(eval $(call backend,top,$(TOP_DIR),TOP_BACKEND_ENV,$(TOP_SDC),$(SLICE_VIEWS),taps,TOP_FILL_CELLS))
 
 # Clock taps of the top's late port registers, a scripted stage on the routed top
 # A leaf buffer whose port registers are clocked too late after the mean is moved onto a nearby

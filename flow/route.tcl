@@ -247,15 +247,25 @@ if {$step eq "global"} {
 
 } elseif {$step eq "finish"} {
 
-  # Fill the rows
-  # Only plain fillers are used, because decap cells placed after routing can break spacing to wires.
-  set fillers {}
-  foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
+  # Fill the rows with the level's fill cells, largest first
+  # Decap cells carry metal of their own on M1, which can come too near a routed wire's via, so
+  # a level filled with them is routed once more over the whole database: the router mends what
+  # the fill broke and leaves the rest of the wiring as it is.
+  set fillers $::env(FILL_CELLS)
   filler_placement $fillers
   global_connect
   check_placement -verbose
+  if {[lsearch -glob $fillers DECAP*] >= 0} {
+    set drc_report $out/final_drc.rpt
+    detailed_route -output_drc $drc_report \
+      -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
+    set violations [router_violations $drc_report]
+    puts "route: $violations router violations after fill"
+    if {$violations > 0} {
+      write_db $out/final_failed.odb
+      error "route: $violations router violations left after fill, see $drc_report"
+    }
+  }
 
   # Write the database, layout and netlist before extraction
   write_db $out/final.odb

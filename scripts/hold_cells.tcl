@@ -42,7 +42,7 @@ set delay_cells 0
 set holds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
