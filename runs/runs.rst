@@ -669,6 +669,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - top-decap-fill-1
+     - top
+     - finish stage with decap-first fill and the router over the whole top: 338,991 components (was 1,136,973), flow database 349.8 MB (was 535.6), 0 router violations; slice byte for byte
+     - +8.6
+     - 0
+     - +5.0 (fast)
+     - 4 tracks
+     - 0 (router)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -741,3 +751,4 @@ Records
    landing-trial-12
    top-signoff-10
    top-fill-study
+   top-decap-fill-1
