@@ -679,6 +679,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (router)
      - 249.64 x 980.64 um
 
+   * - flat-timing-7
+     - both
+     - flat timing of the decap-filled top on the final slice, func, mbist and shift at SS and FF, 142,081 of 142,081 clock pins timed
+     - +8.64
+     - 0
+     - +5.02 (fast)
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -752,3 +762,4 @@ Records
    top-signoff-10
    top-fill-study
    top-decap-fill-1
+   flat-timing-7
