@@ -689,6 +689,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - handoff-6
+     - both
+     - make handoff on the decap-filled top and the final slice: 14 of 16 checks pass, the slice's slow and typical views 2.86 and 2.31 ps past the 2 ps tolerance on two arcs each, as in handoff-5
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -763,3 +773,4 @@ Records
    top-fill-study
    top-decap-fill-1
    flat-timing-7
+   handoff-6
