@@ -93,7 +93,7 @@ builds no layout, so run it after ``make signoff``, which rebuilds both levels.
        driving cells on the inputs. The clock-to-output arcs carry no derate, because your timer
        applies the 5% cell and net derates to them.
    * - ``LEVEL.v``
-     - Final netlist with scan chains, without fill and tap cells
+     - Final netlist with scan chains, without fill, decap and tap cells
    * - ``LEVEL.spef``
      - Extracted parasitics. ASAP7 has a single extraction rule set, so one file serves SS, TT
        and FF.
@@ -470,6 +470,10 @@ supply on each rail (Operand staging unit specification, section Power).
        supplies at 3,312 VDD and 2,730 VSS feed points under the pads; 1.64% on VDD and 1.41% on
        VSS (run top-signoff-10)
 
+The top's rows are filled with the kit's decap cells wherever one fits and with plain fillers in
+the gaps left; the slices' rows hold plain fillers. The kit's Liberty has no model of the decap
+cells, so they add no leakage to any power figure here and no charge to the static analysis.
+
 The figures leave out any drop in the bumps and above them. The power comes from activity of the
 gate-level runs without cell delays, so glitch power is left out, and the SRAM macros are counted
 at estimated figures (see SRAM macros).
@@ -611,7 +615,7 @@ The following figures rest on those views and are therefore estimates:
 * The timing of every path into and out of a macro, which the sign-off timer marks as an estimate
   (run slice-signoff-10), and with it the slice's setup and hold slack on those paths.
 * The setup margin of the macro address, data-in and enable inputs in ``func``, 103.9 ps at its
-  worst (write data) against the specification's 60 ps (run signoff-scripts-3).
+  worst (write data) against the specification's 60 ps (run flat-timing-7).
 * The power of each macro, and with it the slice's 105.4 mW (run slice-signoff-10), the top's
   power and both IR drop figures (runs slice-signoff-10 and top-signoff-10).
 * The MBIST results, which come from simulation models of the two macros.
