@@ -699,6 +699,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - landing-trial-13
+     - both
+     - make ci at 29f33b7 (decap-first fill of the top) on a replaced machine, 16 of 16 steps in 24 minutes, layouts byte for byte those of top-decap-fill-1 and the final slice
+     - not timed (same layouts)
+     - not timed
+     - not timed
+     - not read
+     - 0 (router)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -774,3 +784,4 @@ Records
    top-decap-fill-1
    flat-timing-7
    handoff-6
+   landing-trial-13
