@@ -709,6 +709,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (router)
      - 249.64 x 980.64 um
 
+   * - top-port-skew-1
+     - top
+     - port register skew of the decap-filled top, the project's own check: every interface within 30 ps of its mean at SS and FF, at most 22.0 ps (el_out, FF)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -785,3 +795,4 @@ Records
    flat-timing-7
    handoff-6
    landing-trial-13
+   top-port-skew-1
