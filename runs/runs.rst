@@ -719,6 +719,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - slice-signoff-11
+     - slice
+     - whole sign-off run of the final slice again on a replaced machine: SIGNOFF PASS, 28 checks, figures those of slice-signoff-10 to the last digit
+     - +43.5
+     - 0
+     - +10.3 (fast)
+     - not read
+     - 0 (DRC pass)
+     - 217.62 x 108.81 um
+
 Records
 -------
 
@@ -796,3 +806,4 @@ Records
    handoff-6
    landing-trial-13
    top-port-skew-1
+   slice-signoff-11
