@@ -729,6 +729,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 217.62 x 108.81 um
 
+   * - top-signoff-11
+     - top
+     - whole sign-off run of the decap-filled top: SIGNOFF PASS, 29 checks, in 3 h 18 min, the three timing audits side by side
+     - +3.2
+     - 0
+     - +1.6 (fast)
+     - 4 tracks
+     - 0 (DRC pass)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -807,3 +817,4 @@ Records
    landing-trial-13
    top-port-skew-1
    slice-signoff-11
+   top-signoff-11

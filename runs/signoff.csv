@@ -1,26 +1,26 @@
 name,figure,value
 opstage,bench_aaaa_tile_cycles,128
 opstage,bench_acc_tile_cycles,256
-opstage,bench_bbb_tile_cycles,130
+opstage,bench_bbb_tile_cycles,128
 opstage,bench_cycles,1804
 opstage,bench_mbist_cycles,2764
 opstage,bench_operand_latency,12
 opstage,bench_operand_latency_a,10
 opstage,bench_operand_latency_b,12
 opstage,bench_tile_cycles,128
-opstage,cell_area_um2,20599.7
+opstage,cell_area_um2,21189.1
 opstage,core_area_um2,244809
 opstage,die_area_um2,244809
-opstage,excepted_endpoints,5040
+opstage,excepted_endpoints,5036
 opstage,exceptions,13
-opstage,hold_slack_ns,0.009274
+opstage,hold_slack_ns,0.001632
 opstage,max_delays_ns,10.7407
 opstage,period_ns,0.7407
-opstage,power_mw,895.174
-opstage,setup_slack_ns,0.005938
-opstage,synth_cells,62476
-opstage,timed_endpoints,218667
-opstage,wire_length_um,1.41182e+06
+opstage,power_mw,909.101
+opstage,setup_slack_ns,0.003227
+opstage,synth_cells,61996
+opstage,timed_endpoints,219240
+opstage,wire_length_um,1.51332e+06
 opstage_slice,bench_aaaa_tile_cycles,128
 opstage_slice,bench_acc_tile_cycles,256
 opstage_slice,bench_bbb_tile_cycles,128

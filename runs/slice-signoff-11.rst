@@ -1,7 +1,7 @@
 slice-signoff-11
 ================
 
-The whole sign-off run of the routed slice with 14 cores and ``--record``, at commit e164a29, on the
+The whole sign-off run of the routed slice with 14 cores and ``--record``, at commit 29f33b7, on the
 slice that landing-trial-13 built on a replaced machine (slice DEF ``c02512b9...``, GDS
 ``b085c0aa...``, byte for byte the slice of slice-signoff-10). It ran from 06:47 to 07:07, beside
 top-port-skew-1 on five other cores for its first twelve minutes. It was run again because the
