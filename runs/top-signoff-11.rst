@@ -46,10 +46,12 @@ nothing to judge. It took 3 hours 18 minutes (07:07 to 10:25). Its 22 figures ar
    * - frozen, rebuilt, antenna, faults, record
      - Not applicable
 
-Figures that changed with the decap fill (against the recorded figures of the earlier top in
-``runs/signoff.csv``): cell area 21,189.1 um2 (the decaps count as cells), power 909.1 mW, which
-the kit's Liberty takes for the decaps at no leakage, and wire length 1,513,321 um with the
-router's pass over the whole top after the fill.
+Its figures in ``runs/signoff.csv`` replace those that the top's last ended run, top-signoff-6
+of fresh-clone-1, wrote on an earlier layout: B tiles in a row 128 cycles (was 130, before the
+repair of B tiles in a row), 61,996 synthesized cells (62,476), cell area 21,189.1 um2
+(20,599.7), wire length 1,513,321 um (1,411,820), power 909.1 mW (895.2), setup +3.2 ps (+5.9)
+and hold +1.6 ps (+9.3). The power is that of the IR drop run of top-signoff-10, 909 mW, on the
+same netlist: the kit's Liberty has no model of the decap cells, so the fill adds no leakage.
 
 Two earlier attempts on the same layout, in the session before, did not end: the first was killed
 by the kernel for memory at 04:27 when two flat timing sessions ran beside it (flat-timing-7); the
