@@ -13,12 +13,13 @@ specification.
 Sign-off status
 ---------------
 
-The final layouts are those that the flow of commit e658d43 builds, and later commits build byte for
-byte too (slice DEF ``c02512b9...``, top DEF ``67e4d62c...``). The slice is signed off on them: its
-whole sign-off run ended with SIGNOFF PASS on 28 checks (run slice-signoff-10, setup +43.5 ps at
-SS and hold +10.3 ps at FF in every mode). The top is not signed off. Its whole run on the final
-layout passed the 22 checks that ended and was stopped before its timing audits, its routing check
-and its level and goal checks had ended (run top-signoff-10). The unit is not released.
+The final slice is the one that the flow of commit e658d43 builds, and later commits build byte for
+byte too (slice DEF ``c02512b9...``); the final top is the one that the flow of commit c4835fb
+builds, filled with decap cells first (top DEF ``93515c1e...``). Both are signed off: the slice's
+whole sign-off run ended with SIGNOFF PASS on 28 checks (runs slice-signoff-10 and
+slice-signoff-11, setup +43.5 ps at SS and hold +10.3 ps at FF in every mode), and the top's with
+SIGNOFF PASS on 29 checks (run top-signoff-11, setup +3.2 ps at SS and hold +1.6 ps at FF in every
+mode). The unit is not released, since the slice port budgets below are missed.
 
 .. list-table::
    :header-rows: 1
@@ -32,32 +33,33 @@ and its level and goal checks had ended (run top-signoff-10). The unit is not re
        electrical, timing with the slices' views, corners, IR drop
      - Pass on the final top: setup +3.2 ps at SS, hold +1.6 ps at FF; IR drop 1.64% on VDD and
        1.41% on VSS (limit 2%)
-     - top-signoff-10
+     - top-signoff-11
    * - Routing (the router's own check), clock, constraint, exception and SDC audits, levels,
        goals
-     - Not ended on the final top: the run was stopped while its mbist timing audit ran
-     - top-signoff-10
+     - Pass on the final top: port register skew at most 24.3 ps against 37.0 ps, no router
+       violation, the slice's run PASS, the six goals met
+     - top-signoff-11
    * - Antenna
      - Not applicable, the kit has no antenna rules
-     - top-signoff-10
+     - top-signoff-11
    * - Scan shift, reset and MBIST simulations of the routed netlists
      - Pass
      - signoff-scripts-3
    * - Port register skew, each interface within 30 ps of its own mean at SS and FF
      - Pass, at most 22.0 ps (``el_out`` at FF)
-     - signoff-scripts-3
+     - top-port-skew-1
    * - Flat timing of both levels
-     - Pass in func, mbist and shift at SS and FF, setup +8.7 ps at SS and hold +5.1 ps at FF,
+     - Pass in func, mbist and shift at SS and FF, setup +8.6 ps at SS and hold +5.0 ps at FF,
        every register clock pin timed
-     - signoff-scripts-3
+     - flat-timing-7
    * - Slice port budgets at the top
      - Fail: 57 of 112 lines miss on the final layouts (see Slices inside the top)
-     - slice-budgets-4
+     - slice-budgets-5
    * - Hand-off views
      - 14 of 16 checks pass; the slice's slow and typical views are 2.3 to 2.9 ps past the 2 ps
        tolerance on two arcs each, asking more setup than the routed slice (on the layout before
        the same two checks failed on ``acc_valid`` and ``acc_release``)
-     - handoff-5
+     - handoff-5, handoff-6
 
 Figures in the sections below that name a run on the layouts before (slice-signoff-9,
 top-signoff-8, signoff-scripts-2, handoff-4) were not measured again on the final layouts, unless
@@ -126,8 +128,9 @@ top was built and timed with.
 1 um, the slow view held to the fast corner's timing, an SDC that names a missing port, and a
 recorded checksum of the slice's slow view that differs from the file.
 
-On the final layouts ``make handoff`` passes 14 of its 16 checks (run handoff-5; 2.3 to 2.9 ps past
-the tolerance on two arcs of each of the two views). On the layout before (run handoff-4) the slice's slow
+On the final layouts ``make handoff`` passes 14 of its 16 checks (runs handoff-5 and, on the
+decap-filled top, handoff-6; 2.3 to 2.9 ps past the tolerance on two arcs of each of the two
+views, and the top's own views within 1.5 ps). On the layout before (run handoff-4) the slice's slow
 and typical views ask 2.3 to 3.1 ps more setup on ``acc_valid`` and ``acc_release`` than timing the
 routed slice gives, which is on the safe side but past the 2 ps tolerance, and every other arc,
 pin, copy and constraint check passes. On the layout before, ``make handoff`` passed all 16 and
@@ -468,7 +471,7 @@ supply on each rail (Operand staging unit specification, section Power).
      - 1.64%
      - 909 mW (the total of the IR drop run), each slice counted at its own 105.4 mW, with ideal
        supplies at 3,312 VDD and 2,730 VSS feed points under the pads; 1.64% on VDD and 1.41% on
-       VSS (run top-signoff-10)
+       VSS (runs top-signoff-10 and top-signoff-11)
 
 The top's rows are filled with the kit's decap cells wherever one fits and with plain fillers in
 the gaps left; the slices' rows hold plain fillers. The kit's Liberty has no model of the decap
@@ -617,7 +620,7 @@ The following figures rest on those views and are therefore estimates:
 * The setup margin of the macro address, data-in and enable inputs in ``func``, 103.9 ps at its
   worst (write data) against the specification's 60 ps (run flat-timing-7).
 * The power of each macro, and with it the slice's 105.4 mW (run slice-signoff-10), the top's
-  power and both IR drop figures (runs slice-signoff-10 and top-signoff-10).
+  power and both IR drop figures (runs slice-signoff-10 and top-signoff-11).
 * The MBIST results, which come from simulation models of the two macros.
 
 Slices inside the top
@@ -805,9 +808,10 @@ the slice's own timing views (run top-taps-trial), which give each slice pin the
 internal delay. The top's flow repairs against those views and never against the 300 ps and
 400 ps budgets.
 
-The slice budget check (``make slice-budgets``, run slice-budgets-4) fails on the final layouts.
-Of the 112 lines (eight slices, fourteen groups), 55 meet their budgets and 57 miss one (54 and 58
-on the layout before). It ran on the views in func, mbist and shift at SS and FF, with every slice
+The slice budget check (``make slice-budgets``, run slice-budgets-5) fails on the final layouts.
+Of the 112 lines (eight slices, fourteen groups), 55 meet their budgets and 57 miss one, the same
+lines as on the top before its decap fill (run slice-budgets-4; 54 and 58 on the layout before
+that). It ran on the views in func, mbist and shift at SS and FF, with every slice
 pin timed in every session. The typical corner and the flat variant were not run on this layout.
 The worst margin of each group over the eight slices and six sessions is below, and a negative
 margin is a miss.
@@ -821,60 +825,60 @@ margin is a miss.
      - Worst hold margin (ps)
      - Lines not met
    * - ``op_*`` in
-     - -64.4 (``u_slice1`` ``op_valid``, func SS)
-     - +19.3
+     - -64.6 (``u_slice1`` ``op_valid``, func SS)
+     - +19.4
      - 8
    * - ``op_*`` out
-     - -71.2 (``u_slice7`` ``op_hold_a``, shift SS)
-     - +30.4
+     - -71.1 (``u_slice7`` ``op_hold_a``, shift SS)
+     - +30.5
      - 4
    * - ``sc_*`` in
-     - -74.6 (``u_slice7`` ``sc_word[50]``, func SS)
-     - +20.1
+     - -74.9 (``u_slice7`` ``sc_word[50]``, func SS)
+     - +20.2
      - 7
    * - ``q_*`` in
-     - +70.4
-     - +35.3
+     - +69.9
+     - +35.5
      - 0
    * - ``q_*`` out
-     - -97.9 (``u_slice2`` ``q_valid``, shift SS)
-     - -84.1 (``u_slice7`` ``q_data[21]``, shift SS)
+     - -98.1 (``u_slice2`` ``q_valid``, shift SS)
+     - -84.2 (``u_slice7`` ``q_data[21]``, shift SS)
      - 8
    * - ``el_*`` in
-     - +11.0
-     - +59.3
+     - +10.0
+     - +59.4
      - 0
    * - ``el_*`` out
-     - -150.6 (``u_slice1`` ``el_scale[13]``, shift SS)
+     - -151.2 (``u_slice1`` ``el_scale[13]``, shift SS)
      - -94.7 (``u_slice1`` ``el_data[69]``, shift SS)
      - 8
    * - ``acc_*`` in
-     - -138.9 (``u_slice3`` ``acc_data[23]``, func SS)
+     - -139.0 (``u_slice3`` ``acc_data[23]``, func SS)
      - +29.9
      - 8
    * - ``acc_*`` out
-     - -115.9 (``u_slice1`` ``acc_hold``, shift SS)
+     - -116.0 (``u_slice1`` ``acc_hold``, shift SS)
      - -28.8 (``u_slice3`` ``acc_hold``, shift FF)
      - 6
    * - ``bist_*`` in
-     - -34.3 (``u_slice7`` ``bist_start``, func SS)
-     - +18.7
+     - -34.6 (``u_slice7`` ``bist_start``, func SS)
+     - +18.8
      - 1
    * - ``bist_*`` out
-     - -136.4 (``u_slice0`` ``bist_refused``, shift SS)
-     - -56.8 (``u_slice6`` ``bist_fail_addr[0]``, shift SS)
+     - -136.6 (``u_slice0`` ``bist_refused``, shift SS)
+     - -57.0 (``u_slice6`` ``bist_fail_addr[0]``, shift SS)
      - 4
    * - ``rst_n`` in
-     - +33.7
-     - +54.7
+     - +32.8
+     - +54.8
      - 0
    * - ``scan_*`` in
-     - -365.7 (``u_slice7`` ``scan_in[40]``, shift SS)
-     - +3.0
+     - -365.6 (``u_slice7`` ``scan_in[40]``, shift SS)
+     - +3.7
      - 2
    * - ``scan_*`` out
-     - -338.0 (``u_slice7`` ``scan_out[35]``, shift SS)
-     - +55.3
+     - -341.5 (``u_slice7`` ``scan_out[35]``, shift SS)
+     - +54.7
      - 1
 
 The worst input lines miss in func as in shift. The top's side of these paths is therefore longer

@@ -739,6 +739,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - 0 (DRC pass)
      - 249.64 x 980.64 um
 
+   * - slice-budgets-5
+     - top
+     - slice port budgets on the decap-filled top, views: fails as before the fill, the same 57 of 112 lines miss
+     - -365.6 (budget, scan in shift); -151.2 outside scan
+     - 57 of 112 lines miss
+     - -94.7 (budget)
+     - not read
+     - not run
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -818,3 +828,4 @@ Records
    top-port-skew-1
    slice-signoff-11
    top-signoff-11
+   slice-budgets-5
