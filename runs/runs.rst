@@ -749,6 +749,16 @@ router's count of overflowed tracks after placement. Records of the runs follow 
      - not run
      - 249.64 x 980.64 um
 
+   * - landing-trial-14
+     - both
+     - make ci at 5e8b3bd (records of top-signoff-11), 16 of 16 steps in 26 minutes, layouts byte for byte those of landing-trial-13
+     - not timed (same layouts)
+     - not timed
+     - not timed
+     - not read
+     - 0 (router)
+     - 249.64 x 980.64 um
+
 Records
 -------
 
@@ -829,3 +839,4 @@ Records
    slice-signoff-11
    top-signoff-11
    slice-budgets-5
+   landing-trial-14
