@@ -18,7 +18,7 @@ nothing to judge. It took 3 hours 18 minutes (07:07 to 10:25). Its 22 figures ar
      - Result
    * - lock, size, design, structure, placement, bench, coverage, equiv, rtl, crossings, grid,
        gatesim, macros, mutants, parasitics, electrical, corners, power, lvs
-     - Pass (bench 16 of 16 items, the nine goals' figures as in the slice's run; coverage 98.9% of
+     - Pass (bench 16 of 16 items, its nine cycle figures those of slice-signoff-11; coverage 98.9% of
        lines and 98.5% of branches; gatesim 24 of 24; electrical 19 of 19; mutants with one
        survivor, 90, the east ready of slice 7 that mutant-survivors explains)
    * - slack
